@@ -3,8 +3,8 @@ Interface
 
 The reflection profiler is seen from outside through four lane inputs from the
 equalizer DSP, the tap-update port to the equalizer, the register ring, and the
-clock, reset and scan pins. This chapter gives what is seen at each of them and
-at every register, fully enough to verify the block from.
+clock, reset and scan pins. This chapter specifies what is seen at each of
+them and at every register.
 
 Ports
 -----
@@ -302,7 +302,7 @@ no effect. The tag of a register read is 0.
      - ``PROFILE[i]``
      - read
      -
-     - accumulator of lag 8+i in the profile set, 32-bit two's complement; the tag is ``GENERATION[7:0]``
+     - accumulator of lag 8+i in the profile set, 32-bit two's complement, tagged with ``GENERATION[7:0]``
 
 ``CONTROL.enable`` lets sweeps start. ``hold`` stops swaps of the
 accumulator sets, so that a whole profile can be read from one dwell.
@@ -348,7 +348,7 @@ Profiling
 ---------
 
 A sweep takes one snapshot of the decision history and the residuals r_j of
-the newest word in it (j from 0 to ``RESIDUALS``-1, ``RESIDUALS`` = 16) and
+the newest word in it (j from 0 to ``RESIDUALS``-1, ``RESIDUALS`` = 8, set by the first synthesis) and
 adds, for every lag L from 8 to 519, the sum over j of r_j * d[4j - L] to the
 accumulator of lag L in the accumulating set. It takes 32 core cycles. A sweep
 starts only while ``enable`` is 1, the history holds at least 10 words since
@@ -406,7 +406,7 @@ Where requests meet
    * - soft reset with an update offered
      - ``tap_valid`` falls in the next cycle and the offer is dropped; groups, coefficients, history, sweeps and dwell are cleared
    * - resync with an update offered
-     - the offer stays; the history refills before the next sweep
+     - the offer stays, and the history refills before the next sweep
    * - ring write or read request in the first ring cycle after the ring reset ends
      - handled normally, with status 4 while the core is still seen in reset
    * - ring packet in the first 3 ring cycles after the core reset ends
@@ -446,11 +446,11 @@ ignores it until then.
      - groups, coefficients, dwell, offer
    * - core reset alone
      - as ``rst_n``
-     - the core; the ring node drops its pending request and read
+     - the core, and the ring node drops its pending request and read
      - the ring and the lanes' own state
    * - ring reset alone
      - as ``rst_n``
-     - the ring node; ``ring_out`` is 0 while it lasts
+     - the ring node, and ``ring_out`` is 0 while it lasts
      - the core, which drops a request that was not acknowledged
 
 During the soft reset the core keeps popping all four lane FIFOs together and

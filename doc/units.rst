@@ -145,7 +145,7 @@ the value during cycle t, after the rising edge that starts cycle t.
      - 1, 3, 10
      - ``u_registers``
      - canceller
-     - a ``COEF`` write; ``coef_index`` is 2g+i
+     - a ``COEF`` write, with ``coef_index`` = 2g+i
    * - ``enable``, ``hold``, ``step``, ``dwell``
      - 1, 1, 4, 4
      - ``u_registers``
@@ -160,7 +160,7 @@ the value during cycle t, after the rising edge that starts cycle t.
      - 1, 32, 16
      - ``u_accumulators``
      - registers
-     - the read is served; ``profile_data`` and ``generation`` are valid in the cycle of ``profile_done``
+     - the read is served, with ``profile_data`` and ``generation`` valid in the cycle of ``profile_done``
    * - ``sweep_count``, ``sweeping``, ``offered``
      - 32, 1, 1
      - accumulators, picker

@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in writing it. Each finding came with a case that
+failed under the plan as it then stood, and every fix is now part of the
+specification and the interface.
+
+The last column names the testbench run (``+test=NAME``) or the flow run that
+checks the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - checked by
+   * - R1
+     - Words enter the history on 25 of 32 cycles and their residuals leave
+       the canceller 4 cycles later. A sweep that copied history and residuals
+       in the same cycle paired a word's residuals with decisions of a word up
+       to three newer, which moved every peak by 64 to 192 lags and lost the
+       far lags.
+     - high
+     - The snapshot copies the history at the boundary B, the residual bank
+       copies the residuals at B+4, and the window taps pass through four
+       stages. Specification, Snapshot and residual bank.
+     - ``reflections``: echoes at both ends of the lag range and a split echo
+       under irregular word gaps, each peak checked at its true lag.
+   * - R2
+     - In continuous traffic after ``rst_n`` or a resync, valid never falls and
+       no lane starts. With a one-word gap, lanes armed a word apart started on
+       different words and stayed misaligned.
+     - high
+     - The DSP holds valid low on all four lanes for at least 16 lane cycles
+       when it starts or restarts traffic. A lane starts after 8 low cycles and
+       marks the start word, the assembler compares the marks, a resync acts on
+       all four lanes, and an overflow resyncs. Interface, Lane words.
+     - ``resets``: ``rst_n`` and resync in continuous traffic. ``lanes``: one
+       lane drops one word, and the misalignment shows at the next gap.
+   * - R3
+     - A lane clock can be absent while ``rst_n`` is low. Its synchronous
+       reset then leaves the write pointer random, and the core, released
+       first, pops garbage or sees more entries than the FIFO holds.
+     - high
+     - A lane-running flag, cleared asynchronously by the lane's reset
+       synchronizer and set once the lane runs, is synchronized to the core,
+       which keeps the lane's read side idle until then. Specification, Resets.
+     - ``lanes``: one lane clock starts long after reset. The four-state reset
+       simulation with late lane clocks.
+   * - R4
+     - At the worst lane phase a writer-side full flag read 7 or 8 of 8 in
+       normal traffic, and a Gray read pointer popped on consecutive core
+       cycles could be sampled out of order under a one-period bound.
+     - medium
+     - No full flag and no read pointer crossing back, since the reader is
+       faster. True occupancy is at most 5, and the core flags overflow when
+       its view exceeds 6. Specification, Lane FIFO depth.
+     - ``lanes``: a stopped lane forces the overflow path, and random lane
+       phases in continuous traffic raise no overflow.
+   * - R5
+     - A group accepted part-way through the picker's sweep was not excluded
+       for the lags already compared, so its uncancelled echo won again and
+       was placed twice.
+     - medium
+     - A group excludes its lags from the cycle it is chosen. A sweep becomes
+       the last of its dwell only if no update is offered and the previous
+       pick is complete at its start. Interface, Profiling.
+     - ``backpressure``: ``tap_ready`` rising at every cycle offset of a
+       sweep, with one-sweep and long dwells.
+   * - R6
+     - A group at P and P+1 left a stronger lower neighbour P-1 uncancelled
+       and excluded for good, and P = 519 gave an illegal first lag.
+     - medium
+     - L = P-1 when P is 519 or the lower neighbour is larger, and L = P
+       otherwise. A group excludes L-1 to L+2. Interface, Profiling.
+     - ``reflections``: echoes at lags 8 and 519, and split echoes with either
+       lag the stronger.
+   * - R7
+     - Reading all 512 accumulators takes longer than a dwell of 2^11 sweeps,
+       so a read-out mixed dwells. At one-sweep dwells every boundary is a swap
+       with writes in flight, so profile reads starved and blocked the
+       register handshake.
+     - medium
+     - A ``hold`` bit stops swaps, every profile read returns its generation,
+       reads are acknowledged at once and collected later, and a read waits
+       while a write to its address is in flight. Interface, Profile read-out.
+     - ``exact``: reads across swaps at a one-sweep dwell, a held profile, and
+       a register write behind a pending profile read.
+   * - R8
+     - Products, six carry-save levels and a 14-bit adder take about 1,170 ps
+       at LVT against 941 ps, and 16 slots on SLVT would need about 34% of the
+       cells against the limit of 28%.
+     - high
+     - Two stages, with a register after about four carry-save levels.
+       Specification, Correlator.
+     - The synthesis and placement runs recorded in ``runs/``, timed at SS
+       with scan flops, clock gates, OCV and uncertainty, and their SLVT share.
+   * - R9
+     - The plan's first area implied an average cell smaller than the smallest
+       usable gate, left out the 19,000 cells of the canceller's lag selectors
+       and the hold buffers at the macros, and filled the canceller's band to
+       75 to 93%.
+     - medium
+     - Area derived again at 0.11 um² a cell, with scan flops, macros and hold
+       buffers, for a core of about 19,500 um², and replaced by the first
+       synthesis's figures. Specification, Size and floorplan.
+     - The synthesis and placement runs recorded in ``runs/``.
+   * - R10
+     - A cleared history reads as level -3 everywhere, which biased every lag
+       of the first dwell after a reset by the sum of its residuals.
+     - low
+     - The first sweep starts only when the history is full (10 words).
+       Interface, Profiling.
+     - ``exact``: the first dwell after ``rst_n`` and after soft resets,
+       compared bit for bit with the model.
+   * - R11
+     - Reserved M7 tracks written as obstructions in the abstract stop the top
+       routing its buses on them. A die width that is not a multiple of three
+       M7 pitches puts a mirrored copy's reserved tracks off the top's grid.
+     - high
+     - The tracks are blocked for the block's router and grid vias only, left
+       open in the abstract, and the rest of M7 is obstructed there. The die
+       width is a multiple of 0.192 um. Specification, Area and outline, and
+       Power grid.
+     - The floorplan check script: no M7 wire, via or obstruction of the block
+       on a reserved track, in the routed database and in the abstract.
+   * - R12
+     - With words on 25 of 32 cycles a fixed 4-cycle update sometimes used a
+       residual computed before the last coefficient change. In a long
+       valid-low gap every update reused one residual and walked the
+       coefficients to saturation.
+     - medium
+     - Updates use only fresh residual sets, each at most once, so they come at
+       most once every 4 cycles and stop when words stop. Specification, Echo
+       canceller loop.
+     - ``workload``: coefficients hold over an idle period. No run yet places
+       a word gap at each phase of the 4-cycle grid.

@@ -1,0 +1,271 @@
+module peak_picker (
+  input  logic         clock,
+  input  logic         reset,
+  input  logic         watch_valid,
+  input  logic [4:0]   watch_cycle,
+  input  logic [511:0] watch_values,
+  input  logic [39:0]  group_lag,
+  input  logic [3:0]   group_placed,
+  input  logic [19:0]  dwell_length,
+  input  logic         tap_ready,
+  output logic         tap_valid,
+  output logic [63:0]  tap_data,
+  output logic         place_valid,
+  output logic [1:0]   place_group,
+  output logic [9:0]   place_lag,
+  output logic         offered,
+  output logic         pick_done
+);
+
+  // first stage: magnitudes and exclusions
+  logic [15:0] excluded;
+
+  // Lags L-1 to L+2 of every placed group are left out. An offer is never
+  // outstanding during a last sweep, so the placed groups are enough.
+  always_comb begin
+    excluded = '0;
+    for (int group = 0; group < 4; group++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        logic [9:0] index;
+        index = group_lag[10*group +: 10] - 10'd9 + 10'(offset);
+        if (group_placed[group] && index[9:4] == {1'b0, watch_cycle})
+          excluded[index[3:0]] = 1'b1;
+      end
+    end
+  end
+
+  // The key is the magnitude with a valid bit on top, so an excluded lag
+  // loses to every other lag.
+  logic [32:0] key [16];
+  logic        negative [16];
+  logic        key_valid;
+  logic [4:0]  key_cycle;
+
+  for (genvar k = 0; k < 16; k++) begin : g_key
+    logic [31:0] value;
+    assign value = watch_values[32*k +: 32];
+
+    always_ff @(posedge clock) begin
+      key[k] <= {!excluded[k], value[31] ? -value : value};
+      negative[k] <= value[31];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    key_cycle <= watch_cycle;
+  end
+
+  // Second stage: neighbour rule and the best lag of each quarter. Slot 0
+  // takes its lower neighbour from the previous cycle. Slot 15 needs slot 0
+  // of the next cycle, so its rule is settled in the third stage.
+  logic [31:0] previous_top;
+  logic [31:0] magnitude_14;
+  logic        lower_bigger [16];
+
+  for (genvar k = 0; k < 16; k++) begin : g_neighbours
+    if (k == 0) begin : g_first
+      assign lower_bigger[k] = key_cycle != '0 && previous_top > key[1][31:0];
+    end else if (k == 15) begin : g_last
+      assign lower_bigger[k] = 1'b0;
+    end else begin : g_middle
+      assign lower_bigger[k] = key[k-1][31:0] > key[k+1][31:0];
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    previous_top <= key[15][31:0];
+    magnitude_14 <= key[14][31:0];
+  end
+
+  // All comparisons within a group run in parallel, so that every stage
+  // holds one comparator level. The first of the largest keys wins, which
+  // is the lowest lag.
+  logic [32:0] quarter_key [4];
+  logic        quarter_negative [4];
+  logic [3:0]  quarter_slot [4];
+  logic        quarter_lower_bigger [4];
+  logic        quarter_valid;
+  logic [4:0]  quarter_cycle;
+
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    logic [3:0] select;
+
+    for (genvar i = 0; i < 4; i++) begin : g_select
+      logic [3:0] wins;
+      for (genvar j = 0; j < 4; j++) begin : g_against
+        if (j < i) begin : g_lower
+          assign wins[j] = key[4*q+i] > key[4*q+j];
+        end else if (j > i) begin : g_upper
+          assign wins[j] = !(key[4*q+j] > key[4*q+i]);
+        end else begin : g_self
+          assign wins[j] = 1'b1;
+        end
+      end
+      assign select[i] = &wins;
+    end
+
+    logic [32:0] chosen_key;
+    logic        chosen_negative;
+    logic [3:0]  chosen_slot;
+    logic        chosen_lower_bigger;
+
+    always_comb begin
+      chosen_key = '0;
+      chosen_negative = 1'b0;
+      chosen_slot = '0;
+      chosen_lower_bigger = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        chosen_key = chosen_key | ({33{select[i]}} & key[4*q+i]);
+        chosen_negative = chosen_negative | (select[i] & negative[4*q+i]);
+        chosen_slot = chosen_slot | ({4{select[i]}} & 4'(4 * q + i));
+        chosen_lower_bigger = chosen_lower_bigger | (select[i] & lower_bigger[4*q+i]);
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      quarter_key[q] <= chosen_key;
+      quarter_negative[q] <= chosen_negative;
+      quarter_slot[q] <= chosen_slot;
+      quarter_lower_bigger[q] <= chosen_lower_bigger;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    quarter_cycle <= key_cycle;
+  end
+
+  // third stage: the quarters against the best so far, which has lower lags
+  logic        top_lower_bigger;
+  logic [32:0] contender_key [5];
+  logic [4:0]  eligible;
+  logic [4:0]  select;
+  logic [32:0] best_key;
+  logic        best_negative;
+  logic [3:0]  best_slot;
+  logic        best_lower_bigger;
+  logic [4:0]  best_cycle;
+  logic        picked;
+
+  assign top_lower_bigger = quarter_cycle == 5'd31 || magnitude_14 > key[0][31:0];
+
+  assign contender_key[0] = best_key;
+  for (genvar q = 0; q < 4; q++) begin : g_contender
+    assign contender_key[q+1] = quarter_key[q];
+  end
+
+  // the best so far is ignored in the first cycle of a sweep
+  assign eligible = {4'b1111, quarter_cycle != '0};
+
+  for (genvar i = 0; i < 5; i++) begin : g_final
+    logic [4:0] wins;
+    for (genvar j = 0; j < 5; j++) begin : g_against
+      if (j < i) begin : g_lower
+        assign wins[j] = !eligible[j] || contender_key[i] > contender_key[j];
+      end else if (j > i) begin : g_upper
+        assign wins[j] = !eligible[j] || !(contender_key[j] > contender_key[i]);
+      end else begin : g_self
+        assign wins[j] = eligible[j];
+      end
+    end
+    assign select[i] = &wins;
+  end
+
+  // slot 15 can only be in the last quarter
+  logic        last_lower_bigger;
+  logic [32:0] next_key;
+  logic        next_negative;
+  logic [3:0]  next_slot;
+  logic        next_lower_bigger;
+
+  assign last_lower_bigger = (quarter_slot[3] == 4'd15) ? top_lower_bigger : quarter_lower_bigger[3];
+
+  always_comb begin
+    next_key = {33{select[0]}} & best_key;
+    next_negative = select[0] & best_negative;
+    next_slot = {4{select[0]}} & best_slot;
+    next_lower_bigger = select[0] & best_lower_bigger;
+    for (int q = 0; q < 4; q++) begin
+      next_key = next_key | ({33{select[q+1]}} & quarter_key[q]);
+      next_negative = next_negative | (select[q+1] & quarter_negative[q]);
+      next_slot = next_slot | ({4{select[q+1]}} & quarter_slot[q]);
+    end
+    for (int q = 0; q < 3; q++)
+      next_lower_bigger = next_lower_bigger | (select[q+1] & quarter_lower_bigger[q]);
+    next_lower_bigger = next_lower_bigger | (select[4] & last_lower_bigger);
+  end
+
+  always_ff @(posedge clock) begin
+    if (quarter_valid) begin
+      best_key <= next_key;
+      best_negative <= next_negative;
+      best_slot <= next_slot;
+      best_lower_bigger <= next_lower_bigger;
+      if (!select[0])
+        best_cycle <= quarter_cycle;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      key_valid <= 1'b0;
+      quarter_valid <= 1'b0;
+      picked <= 1'b0;
+    end else begin
+      key_valid <= watch_valid;
+      quarter_valid <= key_valid;
+      picked <= quarter_valid && quarter_cycle == 5'd31;
+    end
+  end
+
+  // The group's first tap is one below the peak when the lower neighbour is
+  // larger or the peak is lag 519, which always sets lower_bigger.
+  logic [9:0]  peak_lag;
+  logic [9:0]  tap_lag;
+  logic [31:0] peak_value;
+  logic        group_free;
+  logic [1:0]  free_group;
+
+  assign peak_lag = {1'b0, best_cycle, best_slot} + 10'd8;
+  assign tap_lag = peak_lag - 10'(best_lower_bigger);
+  assign peak_value = best_negative ? -best_key[31:0] : best_key[31:0];
+
+  always_comb begin
+    group_free = 1'b0;
+    free_group = '0;
+    for (int group = 3; group >= 0; group--) begin
+      if (!group_placed[group]) begin
+        group_free = 1'b1;
+        free_group = 2'(group);
+      end
+    end
+  end
+
+  // tap-update port
+  logic offer_valid;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      offer_valid <= 1'b0;
+      pick_done <= 1'b0;
+    end else begin
+      pick_done <= picked;
+      if (picked && group_free)
+        offer_valid <= 1'b1;
+      else if (place_valid)
+        offer_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (picked && group_free)
+      tap_data <= {dwell_length, peak_value, tap_lag, free_group};
+  end
+
+  // tap_valid drops in the first cycle of a reset
+  assign tap_valid = offer_valid & !reset;
+  assign place_valid = tap_valid & tap_ready;
+  assign place_group = tap_data[1:0];
+  assign place_lag = tap_data[11:2];
+  assign offered = tap_valid;
+
+endmodule
