@@ -146,7 +146,8 @@ Tap-update port
 ``tap_data`` is stable and ``tap_valid`` stays high until the update is
 accepted. The only exception is a reset of the core (``rst_n`` or a soft
 reset), which withdraws the offer. ``tap_ready`` may be high at any time.
-``tap_valid`` is low while the core is in reset.
+``tap_valid`` is low while the core is in reset. ``tap_data`` is 0 from a core reset until the first
+offer, and afterwards holds the last offer while ``tap_valid`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -438,7 +439,7 @@ ignores it until then.
      - accumulator contents
    * - soft reset (``COMMAND.soft_reset``)
      - self-timed, 16 core cycles
-     - history, groups, coefficients, residuals, snapshot, sweeps, dwell, picker, offer, ``GENERATION``, ``SWEEPS``, sticky status
+     - history, groups, coefficients, sweeps, dwell, picker, offer, ``GENERATION``, ``SWEEPS``, sticky status
      - ``CONTROL``, the lanes and their alignment, the register handshake
    * - resync (``COMMAND.resync``)
      - self-timed
@@ -457,3 +458,8 @@ During the soft reset the core keeps popping all four lane FIFOs together and
 discards the words, so lane alignment is kept. A resync resets the four lane
 domains through their reset synchronizers, empties the FIFOs, and waits for
 a new start gap.
+
+The residual, snapshot and correlator registers are not cleared by the soft
+reset. They are not visible at the ports, and no sweep can read them before
+the history has refilled with 10 new words, by which time every one of them
+has been loaded again.

@@ -257,7 +257,9 @@ module peak_picker (
   end
 
   always_ff @(posedge clock) begin
-    if (picked && group_free)
+    if (reset)
+      tap_data <= '0;
+    else if (picked && group_free)
       tap_data <= {dwell_length, peak_value, tap_lag, free_group};
   end
 
