@@ -64,14 +64,29 @@
   "bench": {
     "top": "reflection_profiler_tb",
     "files": [
+      "tb/profiler_tb_package.sv",
       "tb/reflection_profiler_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
+    "data": [
+      "tests/cases/exact_words.hex",
+      "tests/cases/exact_setup.hex",
+      "tests/cases/exact_expect.hex",
+      "tests/cases/exact_trajectory.hex"
+    ],
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=exact",
+      "+test=cases",
+      "+test=reflections",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=reset_min",
+      "+test=lanes",
+      "+test=lanes +seed=2",
+      "+test=resets +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,1794 @@
+`timescale 1ns/1ps
+
+module reflection_profiler_tb;
+
+  import profiler_tb_package::*;
+
+  localparam real LANE_PERIOD = 1.204706;
+  localparam real RING_PERIOD = 10.0;
+  localparam int CASES = 15;
+  localparam int CASE_WORDS = 64;
+  localparam int SETUP_ENTRIES = 32;
+  localparam int EXPECT_ENTRIES = 16;
+  localparam int PROFILE_LAGS = 12;
+  localparam int FIRST_ADAPT_CASE = 11;
+  localparam int ADAPT_CASES = 4;
+  localparam int UPDATES = 1500;
+  localparam int FIRST_CANDIDATE = 9;
+  localparam int SCHEDULE = 64;
+
+  localparam int READY_NEVER = 0;
+  localparam int READY_ALWAYS = 1;
+  localparam int READY_DELAY = 2;
+  localparam int READY_RANDOM = 3;
+  localparam int READY_ONCE = 4;
+
+  // ports
+  logic        core_clk = 1'b0;
+  logic        ring_clk = 1'b0;
+  logic [3:0]  lane_clk = 4'b0;
+  logic        rst_n = 1'b0;
+  logic [55:0] lane_data [4];
+  logic [3:0]  lane_valid = 4'b0;
+  logic        tap_valid;
+  logic [63:0] tap_data;
+  logic        tap_ready = 1'b0;
+  logic [3:0]  ring_in = 4'b0;
+  logic [3:0]  ring_out;
+  logic [15:0] scan_out;
+
+  reflection_profiler dut (
+    .lane_clk0   (lane_clk[0]),
+    .lane_clk1   (lane_clk[1]),
+    .lane_clk2   (lane_clk[2]),
+    .lane_clk3   (lane_clk[3]),
+    .lane0_data  (lane_data[0]),
+    .lane1_data  (lane_data[1]),
+    .lane2_data  (lane_data[2]),
+    .lane3_data  (lane_data[3]),
+    .lane0_valid (lane_valid[0]),
+    .lane1_valid (lane_valid[1]),
+    .lane2_valid (lane_valid[2]),
+    .lane3_valid (lane_valid[3]),
+    .tap_valid   (tap_valid),
+    .tap_data    (tap_data),
+    .tap_ready   (tap_ready),
+    .ring_clk    (ring_clk),
+    .ring_in     (ring_in),
+    .ring_out    (ring_out),
+    .core_clk    (core_clk),
+    .rst_n       (rst_n),
+    .scan_en     (1'b0),
+    .scan_in     (16'h0000),
+    .scan_out    (scan_out)
+  );
+
+  // run options
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  real         core_period = 0.941176;
+  real         watchdog_ns = 100000.0;
+
+  int unsigned random_state = 32'h2545_f491;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  bit failed = 1'b0;
+
+  // the first failure ends the run; later ones in the same time step stay quiet
+  function automatic void fail(string message);
+    if (failed)
+      return;
+    failed = 1'b1;
+    $display("%t  %s: %s", $realtime, test_name, message);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void note(string message);
+    $display("%t  %s", $realtime, message);
+  endfunction
+
+  // clocks
+  bit [3:0] lane_clock_on = 4'hf;
+  real      lane_phase [4];
+  real      ring_phase = 0.0;
+  longint   core_cycles = 0;
+  longint   ring_edges = 0;
+
+  always @(posedge core_clk)
+    core_cycles <= core_cycles + 1;
+
+  always @(posedge ring_clk)
+    ring_edges <= ring_edges + 1;
+
+  task automatic core_clock_process();
+    real next_edge;
+    next_edge = core_period / 2.0;
+    forever begin
+      #(next_edge - $realtime);
+      core_clk = ~core_clk;
+      next_edge += core_period / 2.0;
+    end
+  endtask
+
+  task automatic ring_clock_process();
+    real next_edge;
+    next_edge = ring_phase + RING_PERIOD / 2.0;
+    forever begin
+      #(next_edge - $realtime);
+      ring_clk = ~ring_clk;
+      next_edge += RING_PERIOD / 2.0;
+    end
+  endtask
+
+  // even steps are rising edges; entry k is launched at the falling edge before rising edge k
+  task automatic lane_clock_process(int lane);
+    real    next_edge;
+    longint step;
+    next_edge = lane_phase[lane];
+    step = 0;
+    forever begin
+      #(next_edge - $realtime);
+      if (step % 2 == 0) begin
+        lane_clk[lane] = lane_clock_on[lane];
+      end else begin
+        lane_clk[lane] = 1'b0;
+        drive_lane(lane, step / 2 + 1);
+      end
+      step++;
+      next_edge += LANE_PERIOD / 2.0;
+    end
+  endtask
+
+  // bit-exact cases from the model
+  logic [223:0] case_words [CASES * CASE_WORDS];
+  logic [31:0]  case_setup [CASES * SETUP_ENTRIES];
+  logic [31:0]  case_expect [CASES * CASE_WORDS * EXPECT_ENTRIES];
+  logic [31:0]  case_trajectory [ADAPT_CASES * UPDATES * 8];
+
+  function automatic logic [31:0] setup_entry(int case_index, int entry);
+    return case_setup[case_index * SETUP_ENTRIES + entry];
+  endfunction
+
+  function automatic logic [31:0] expect_entry(int case_index, int word, int entry);
+    return case_expect[(case_index * CASE_WORDS + word) * EXPECT_ENTRIES + entry];
+  endfunction
+
+  function automatic bit case_constant(int case_index);
+    return setup_entry(case_index, 1)[0];
+  endfunction
+
+  // channel: random PAM4 decisions, echoes on the slicer errors
+  int     echo_count = 0;
+  int     echo_lag [8];
+  int     echo_amplitude [8];
+  int     noise_level = 1;
+  int     channel_level [1024];
+  longint channel_symbols = 1024;
+
+  function automatic void set_echoes(int count, int lags [4], int amplitudes [4]);
+    echo_count = count;
+    for (int k = 0; k < count; k++) begin
+      echo_lag[k] = lags[k];
+      echo_amplitude[k] = amplitudes[k];
+    end
+  endfunction
+
+  function automatic logic [223:0] channel_word();
+    logic [223:0] word;
+    logic [1:0]   code;
+    int           error;
+    word = '0;
+    for (int s = 0; s < 64; s++) begin
+      code = 2'(random32());
+      word[2 * s +: 2] = code;
+      channel_level[int'((channel_symbols + s) % 1024)] = level(code);
+    end
+    for (int j = 0; j < 16; j++) begin
+      error = random_range(-noise_level, noise_level);
+      for (int k = 0; k < echo_count; k++)
+        error += echo_amplitude[k] * channel_level[int'((channel_symbols + 4 * j - echo_lag[k]) % 1024)];
+      word[128 + 6 * j +: 6] = 6'(saturate(error, 6));
+    end
+    channel_symbols += 64;
+    return word;
+  endfunction
+
+  function automatic logic [223:0] garbage_word();
+    logic [223:0] word;
+    for (int i = 0; i < 7; i++)
+      word[32 * i +: 32] = random32();
+    return word;
+  endfunction
+
+  // traffic schedule, one entry per lane cycle, shared by the four lanes
+  bit           schedule_valid [SCHEDULE];
+  logic [223:0] schedule_word [SCHEDULE];
+  bit [3:0]     schedule_drop [SCHEDULE];
+  longint       schedule_last = 0;
+
+  bit       traffic_on = 1'b0;
+  int       gap_left = 0;
+  int       gap_percent = 0;
+  bit       restart_stream = 1'b0;
+  bit [3:0] drop_request = 4'b0;
+  bit       source_case = 1'b0;
+  int       case_number = 0;
+  longint   words_sent = 0;
+  longint   valid_entries = 0;
+
+  function automatic logic [223:0] next_word();
+    logic [223:0] word;
+    if (source_case && words_sent < CASE_WORDS)
+      word = case_words[case_number * CASE_WORDS + int'(words_sent)];
+    else if (source_case && case_constant(case_number))
+      word = case_words[case_number * CASE_WORDS];
+    else
+      word = channel_word();
+    words_sent++;
+    return word;
+  endfunction
+
+  function automatic void prepare_entry(longint entry);
+    int slot;
+    while (schedule_last < entry) begin
+      schedule_last++;
+      slot = int'(schedule_last % SCHEDULE);
+      schedule_drop[slot] = 4'b0;
+      schedule_valid[slot] = 1'b0;
+      schedule_word[slot] = garbage_word();
+      if (!traffic_on) begin
+        gap_left = 0;
+      end else if (gap_left > 0) begin
+        gap_left--;
+      end else if (gap_percent > 0 && schedule_valid[int'((schedule_last - 1) % SCHEDULE)]
+                   && random_range(0, 99) < gap_percent) begin
+        // short gaps only: 8 low cycles would restart the history fill
+        gap_left = random_range(0, 6);
+      end else begin
+        if (restart_stream)
+          words_sent = 0;
+        restart_stream = 1'b0;
+        schedule_valid[slot] = 1'b1;
+        schedule_word[slot] = next_word();
+        schedule_drop[slot] = drop_request;
+        drop_request = 4'b0;
+        valid_entries++;
+      end
+    end
+  endfunction
+
+  // entry k is made one lane period before the earliest lane can launch it
+  task automatic schedule_process();
+    real    next_edge;
+    longint entry;
+    next_edge = 0.0;
+    entry = 1;
+    forever begin
+      #(next_edge - $realtime);
+      prepare_entry(entry);
+      entry++;
+      next_edge += LANE_PERIOD;
+    end
+  endtask
+
+  function automatic void drive_lane(int lane, longint entry);
+    int slot;
+    slot = int'(entry % SCHEDULE);
+    lane_valid[lane] = schedule_valid[slot] && !schedule_drop[slot][lane];
+    lane_data[lane] = {schedule_word[slot][128 + 24 * lane +: 24], schedule_word[slot][32 * lane +: 32]};
+  endfunction
+
+  // a start gap of 20 lane cycles, then valid words
+  task automatic start_traffic(bit restart);
+    gap_left = 20;
+    restart_stream = restart;
+    traffic_on = 1'b1;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    #(LANE_PERIOD * 40);
+  endtask
+
+  task automatic insert_gap(int entries);
+    gap_left = entries;
+    #(LANE_PERIOD * (entries + 4));
+  endtask
+
+  task automatic wait_ns(real delay);
+    #(delay);
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // reset bookkeeping
+  bit     monitors_on = 1'b0;
+  longint core_edge_at_fall = 0;
+  longint core_edge_at_rise = 0;
+  longint ring_edge_at_fall = 0;
+  longint ring_edge_at_rise = 0;
+
+  function automatic bit core_reset_window();
+    if (!rst_n)
+      return core_cycles - core_edge_at_fall >= 3;
+    return core_cycles - core_edge_at_rise <= 2;
+  endfunction
+
+  function automatic bit ring_reset_window();
+    if (!rst_n)
+      return ring_edges - ring_edge_at_fall >= 2;
+    return ring_edges - ring_edge_at_rise <= 2;
+  endfunction
+
+  function automatic bit ring_settled();
+    return rst_n && ring_edges - ring_edge_at_rise > 2;
+  endfunction
+
+  // the node may report the core in reset for a few ring cycles after rst_n
+  function automatic bit core_reset_recent();
+    return ring_edges - ring_edge_at_rise < 48;
+  endfunction
+
+  // ring driver
+  logic [3:0] tx_nibbles [$];
+  packet_t    replies [$];
+  int         sent_packets = 0;
+  int         ring_epoch = 0;
+  logic [3:0] rx_nibbles [PACKET_NIBBLES];
+  int         rx_count = 0;
+
+  always @(negedge ring_clk) begin
+    if (tx_nibbles.size() > 0)
+      ring_in <= tx_nibbles.pop_front();
+    else
+      ring_in <= 4'h0;
+  end
+
+  always @(negedge ring_clk) begin
+    packet_t reply;
+    if (monitors_on && ring_reset_window() && ring_out !== 4'h0)
+      fail($sformatf("ring_out is %h while the ring is in reset", ring_out));
+    if (!monitors_on || !ring_settled()) begin
+      rx_count = 0;
+    end else if (rx_count == 0) begin
+      if (ring_out[3] === 1'b1) begin
+        rx_nibbles[0] = ring_out;
+        rx_count = 1;
+      end else if (ring_out !== 4'h0) begin
+        fail($sformatf("ring_out carries %h between packets", ring_out));
+      end
+    end else begin
+      rx_nibbles[rx_count] = ring_out;
+      rx_count++;
+      if (rx_count == PACKET_NIBBLES) begin
+        for (int i = 0; i < PACKET_NIBBLES; i++)
+          reply[67 - 4 * i -: 4] = rx_nibbles[i];
+        replies.push_back(reply);
+        rx_count = 0;
+      end
+    end
+  end
+
+  task automatic ring_send(packet_t packet, output int index);
+    for (int i = 0; i < PACKET_NIBBLES; i++)
+      tx_nibbles.push_back(packet[67 - 4 * i -: 4]);
+    index = sent_packets;
+    sent_packets++;
+  endtask
+
+  task automatic ring_wait(int index, output packet_t reply, output bit ok);
+    int epoch;
+    int limit;
+    epoch = ring_epoch;
+    limit = tx_nibbles.size() + 2 * PACKET_NIBBLES + 12;
+    ok = 1'b0;
+    reply = '0;
+    for (int cycle = 0; cycle < limit; cycle++) begin
+      @(posedge ring_clk);
+      if (ring_epoch != epoch)
+        return;
+      if (replies.size() > index) begin
+        reply = replies[index];
+        ok = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  function automatic void check_reply(packet_t sent, packet_t reply);
+    bit reset_allowed;
+    reset_allowed = core_reset_recent();
+    if (reply.start !== 1'b1 || reply.done !== 1'b1 || reply.command !== sent.command
+        || reply.hop !== 8'd0 || reply.address !== sent.address)
+      fail($sformatf("ring reply %h to packet %h has wrong header fields", reply, sent));
+    if (reply.status == IN_RESET && !reset_allowed)
+      fail($sformatf("ring reply %h says core in reset long after rst_n", reply));
+    if (sent.command == COLLECT) begin
+      if (!(reply.status inside {ACCEPTED, BUSY, NOT_READY, IN_RESET}))
+        fail($sformatf("collect reply %h has status %0d", reply, reply.status));
+      if (reply.status != ACCEPTED && (reply.data !== sent.data || reply.tag !== sent.tag))
+        fail($sformatf("collect reply %h changed data without status 1", reply));
+    end else begin
+      if (!(reply.status inside {ACCEPTED, BUSY, IN_RESET}))
+        fail($sformatf("reply %h to command %0d has status %0d", reply, sent.command, reply.status));
+      if (reply.data !== sent.data || reply.tag !== sent.tag)
+        fail($sformatf("reply %h changed the data of a command %0d packet", reply, sent.command));
+    end
+  endfunction
+
+  task automatic transact(packet_t packet, output packet_t reply);
+    int index;
+    bit ok;
+    ring_send(packet, index);
+    ring_wait(index, reply, ok);
+    if (!ok)
+      fail($sformatf("no ring reply to packet %h", packet));
+  endtask
+
+  // ring agent: every register access is served by one process, so its code is
+  // generated once instead of at every call site
+  int          agent_kind = 0;
+  logic [11:0] agent_address = '0;
+  logic [31:0] agent_data = '0;
+  logic [7:0]  agent_tag = '0;
+  logic [31:0] agent_expected = '0;
+  logic [31:0] agent_mask = '0;
+  int          agent_requests = 0;
+  int          agent_served = 0;
+
+  task automatic serve_write(logic [11:0] address, logic [31:0] value);
+    packet_t sent;
+    packet_t reply;
+    sent = make_packet(WRITE, address, value);
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      transact(sent, reply);
+      check_reply(sent, reply);
+      if (reply.status == ACCEPTED)
+        return;
+      repeat (2) @(posedge ring_clk);
+    end
+    fail($sformatf("write of %h to %03h never accepted", value, address));
+  endtask
+
+  task automatic serve_read(logic [11:0] address, output logic [31:0] value, output logic [7:0] tag);
+    packet_t request;
+    packet_t collect;
+    packet_t reply;
+    int      request_index;
+    int      collect_index;
+    bit      ok;
+    request = make_packet(READ, address, 32'h0);
+    collect = make_packet(COLLECT, address, 32'h0);
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      ring_send(request, request_index);
+      ring_send(collect, collect_index);
+      ring_wait(request_index, reply, ok);
+      if (!ok)
+        fail($sformatf("no reply to a read request of %03h", address));
+      check_reply(request, reply);
+      if (reply.status != ACCEPTED) begin
+        ring_wait(collect_index, reply, ok);
+        repeat (2) @(posedge ring_clk);
+        continue;
+      end
+      for (int poll = 0; poll < 40; poll++) begin
+        ring_wait(collect_index, reply, ok);
+        if (!ok)
+          fail($sformatf("no reply to a collect of %03h", address));
+        check_reply(collect, reply);
+        if (reply.status == ACCEPTED) begin
+          value = reply.data;
+          tag = reply.tag;
+          if ((address < PROFILE_BASE || address >= 12'h400) && tag !== 8'd0)
+            fail($sformatf("register read of %03h returned tag %h", address, tag));
+          return;
+        end
+        ring_send(collect, collect_index);
+      end
+      fail($sformatf("read of %03h never served", address));
+    end
+    fail($sformatf("read request of %03h never accepted", address));
+  endtask
+
+  initial begin : ring_agent
+    logic [31:0] value;
+    logic [7:0]  tag;
+    forever begin
+      wait (agent_requests > agent_served);
+      if (agent_kind == 0) begin
+        serve_write(agent_address, agent_data);
+      end else begin
+        serve_read(agent_address, value, tag);
+        agent_data = value;
+        agent_tag = tag;
+        if (agent_kind == 2 && (value & agent_mask) !== (agent_expected & agent_mask))
+          fail($sformatf("register %03h reads %h, expected %h under mask %h", agent_address, value,
+                         agent_expected, agent_mask));
+      end
+      agent_served++;
+    end
+  end
+
+  task automatic write_register(logic [11:0] address, logic [31:0] value);
+    agent_kind = 0;
+    agent_address = address;
+    agent_data = value;
+    agent_requests++;
+    wait (agent_served == agent_requests);
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] value, output logic [7:0] tag);
+    agent_kind = 1;
+    agent_address = address;
+    agent_requests++;
+    wait (agent_served == agent_requests);
+    value = agent_data;
+    tag = agent_tag;
+  endtask
+
+  task automatic read_value(logic [11:0] address, output logic [31:0] value);
+    logic [7:0] tag;
+    read_register(address, value, tag);
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hffff_ffff);
+    agent_kind = 2;
+    agent_address = address;
+    agent_expected = expected;
+    agent_mask = mask;
+    agent_requests++;
+    wait (agent_served == agent_requests);
+  endtask
+
+  task automatic wait_status(int field, bit expected, int polls = 60);
+    logic [31:0] value;
+    for (int poll = 0; poll < polls; poll++) begin
+      read_value(STATUS, value);
+      if (value[field] == expected)
+        return;
+    end
+    fail($sformatf("STATUS bit %0d never became %0d (STATUS %h)", field, expected, value));
+  endtask
+
+  // bench view of the groups, for the offer rules
+  bit placed_groups [GROUPS];
+  int placed_lags [GROUPS];
+  bit offer_rules = 1'b0;
+  int dwell_setting = 6;
+
+  function automatic void clear_groups();
+    for (int g = 0; g < GROUPS; g++) begin
+      placed_groups[g] = 1'b0;
+      placed_lags[g] = 0;
+    end
+  endfunction
+
+  function automatic int lowest_free_group();
+    for (int g = 0; g < GROUPS; g++)
+      if (!placed_groups[g])
+        return g;
+    return -1;
+  endfunction
+
+  function automatic void check_offer(logic [63:0] payload);
+    int group;
+    int lag;
+    int distance;
+    group = payload_group(payload);
+    lag = payload_lag(payload);
+    if (lag < FIRST_LAG || lag > LAST_LAG - 1)
+      fail($sformatf("offer %h has lag %0d outside 8 to 518", payload, lag));
+    if (!offer_rules)
+      return;
+    if (group != lowest_free_group())
+      fail($sformatf("offer %h is for group %0d, lowest free group is %0d", payload, group, lowest_free_group()));
+    for (int g = 0; g < GROUPS; g++) begin
+      distance = lag - placed_lags[g];
+      if (placed_groups[g] && distance >= -1 && distance <= 1)
+        fail($sformatf("offer %h at lag %0d overlaps group %0d at lag %0d", payload, lag, g, placed_lags[g]));
+    end
+    if (payload_dwell(payload) < (1 << dwell_setting))
+      fail($sformatf("offer %h has a dwell of %0d sweeps, below 2^%0d", payload, payload_dwell(payload), dwell_setting));
+  endfunction
+
+  // tap-update port
+  int          ready_mode = READY_NEVER;
+  int          ready_delay = 0;
+  bit          tap_pending = 1'b0;
+  logic [63:0] tap_last = '0;
+  int          offer_age = 0;
+  bit          offer_may_drop = 1'b0;
+  logic [63:0] offers [$];
+  logic [63:0] accepts [$];
+
+  always @(negedge core_clk) begin
+    bit ready_next;
+    bit accepted;
+    bit new_offer;
+    bit valid;
+    valid = monitors_on && rst_n && !core_reset_window() && tap_valid === 1'b1;
+    if (monitors_on && core_reset_window() && tap_valid !== 1'b0)
+      fail("tap_valid is high while the core is in reset");
+    if (monitors_on && rst_n && tap_pending && !offer_may_drop) begin
+      if (tap_valid !== 1'b1)
+        fail($sformatf("offer %h withdrawn before it was accepted", tap_last));
+      else if (tap_data !== tap_last)
+        fail($sformatf("tap_data changed from %h to %h while offered", tap_last, tap_data));
+    end
+    new_offer = valid && !tap_pending;
+    if (new_offer)
+      offer_age = 0;
+    else if (valid)
+      offer_age++;
+    case (ready_mode)
+      READY_ALWAYS: ready_next = 1'b1;
+      READY_DELAY: ready_next = valid && offer_age >= ready_delay;
+      READY_RANDOM: ready_next = random32() % 3 == 0;
+      READY_ONCE: ready_next = valid;
+      default: ready_next = 1'b0;
+    endcase
+    tap_ready <= ready_next;
+    accepted = valid && ready_next;
+    if (new_offer) begin
+      offers.push_back(tap_data);
+      check_offer(tap_data);
+    end
+    if (accepted) begin
+      accepts.push_back(tap_data);
+      placed_groups[payload_group(tap_data)] = 1'b1;
+      placed_lags[payload_group(tap_data)] = payload_lag(tap_data);
+      if (ready_mode == READY_ONCE)
+        ready_mode = READY_NEVER;
+    end
+    tap_pending = valid && !accepted;
+    tap_last = tap_data;
+  end
+
+  task automatic wait_offers(int count, int cycles, string what);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      if (offers.size() >= count)
+        return;
+      @(posedge core_clk);
+    end
+    fail($sformatf("no offer within %0d core cycles (%s)", cycles, what));
+  endtask
+
+  task automatic wait_accepts(int count, int cycles, string what);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      if (accepts.size() >= count)
+        return;
+      @(posedge core_clk);
+    end
+    fail($sformatf("only %0d of %0d updates accepted within %0d core cycles (%s)",
+                   accepts.size(), count, cycles, what));
+  endtask
+
+  // resets
+  task automatic apply_reset(real length);
+    rst_n = 1'b0;
+    core_edge_at_fall = core_cycles;
+    ring_edge_at_fall = ring_edges;
+    tx_nibbles.delete();
+    replies.delete();
+    sent_packets = 0;
+    ring_epoch++;
+    clear_groups();
+    dwell_setting = 6;
+    #(length);
+    rst_n = 1'b1;
+    core_edge_at_rise = core_cycles;
+    ring_edge_at_rise = ring_edges;
+  endtask
+
+  task automatic settle_after_reset();
+    repeat (3) @(posedge ring_clk);
+    @(negedge ring_clk);
+    monitors_on = 1'b1;
+  endtask
+
+  task automatic write_control(int dwell, int step, bit hold = 1'b0, bit enable = 1'b1);
+    write_register(CONTROL, control_value(dwell, step, hold, enable));
+    dwell_setting = dwell;
+  endtask
+
+  task automatic soft_reset();
+    offer_may_drop = 1'b1;
+    write_register(COMMAND, SOFT_RESET);
+    clear_groups();
+    repeat (40) @(posedge core_clk);
+    offer_may_drop = 1'b0;
+  endtask
+
+  task automatic place_group(int group, int lag, int coefficient0 = 0, int coefficient1 = 0);
+    write_register(group_address(group), (32'h1 << 16) | 32'(lag));
+    placed_groups[group] = 1'b1;
+    placed_lags[group] = lag;
+    if (coefficient0 != 0)
+      write_register(coefficient_address(group, 0), 32'(coefficient0));
+    if (coefficient1 != 0)
+      write_register(coefficient_address(group, 1), 32'(coefficient1));
+  endtask
+
+  // the group is offered again as soon as the write lands, before its reply returns
+  task automatic remove_group(int group);
+    placed_groups[group] = 1'b0;
+    write_register(group_address(group), 32'h0);
+  endtask
+
+  task automatic read_coefficient(int group, int tap, output int value);
+    logic [31:0] raw;
+    read_value(coefficient_address(group, tap), raw);
+    if (raw[31:9] !== {23{raw[9]}})
+      fail($sformatf("COEF%0d[%0d] reads %h, not sign-extended", tap, group, raw));
+    value = int'($signed(raw));
+  endtask
+
+  task automatic read_profile(int lag, output logic [31:0] value, output logic [7:0] tag);
+    read_register(profile_address(lag), value, tag);
+  endtask
+
+  task automatic wait_generation(int increase, int polls = 40);
+    logic [31:0] first;
+    logic [31:0] value;
+    read_value(GENERATION, first);
+    for (int poll = 0; poll < polls; poll++) begin
+      wait_ns(500.0);
+      read_value(GENERATION, value);
+      if (value[15:0] - first[15:0] >= 16'(increase))
+        return;
+    end
+    fail($sformatf("GENERATION stayed at %0d", value));
+  endtask
+
+  // the echo that a placed lag belongs to, or -1
+  function automatic int echo_of_lag(int lag);
+    for (int k = 0; k < echo_count; k++)
+      if (lag == echo_lag[k] || lag == echo_lag[k] - 1)
+        return k;
+    return -1;
+  endfunction
+
+  // a clean echo adds 5 * amplitude per residual and sweep, 8 residuals
+  function automatic void check_peak_size(logic [31:0] value, int amplitude, int sweeps, string what);
+    longint expected;
+    expected = 40 * longint'(amplitude) * sweeps;
+    if (amplitude > 0 ? $signed(value) <= 0 : $signed(value) >= 0)
+      fail($sformatf("%s: accumulator %0d has the wrong sign for amplitude %0d", what, $signed(value), amplitude));
+    if (magnitude(value) * 2 < (expected < 0 ? -expected : expected)
+        || magnitude(value) * 2 > 3 * (expected < 0 ? -expected : expected))
+      fail($sformatf("%s: accumulator %0d, expected about %0d", what, $signed(value), expected));
+  endfunction
+
+  // coefficients converge to 16 times the echo amplitude at the echo's tap
+  task automatic check_coefficients(int tolerance);
+    int value;
+    int expected;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!placed_groups[g])
+        continue;
+      for (int tap = 0; tap < 2; tap++) begin
+        expected = 0;
+        for (int k = 0; k < echo_count; k++)
+          if (echo_lag[k] == placed_lags[g] + tap)
+            expected += 16 * echo_amplitude[k];
+        read_coefficient(g, tap, value);
+        if (value - expected > tolerance || expected - value > tolerance)
+          fail($sformatf("COEF%0d[%0d] at lag %0d is %0d, expected %0d", tap, g, placed_lags[g] + tap, value, expected));
+      end
+    end
+  endtask
+
+  task automatic check_status_clean(bit sweeping);
+    logic [31:0] value;
+    read_value(STATUS, value);
+    if (value[3:0] !== 4'hf || value[MISALIGNED] || value[OVERFLOW] || !value[STARTED]
+        || !value[HISTORY_FULL] || value[SWEEPING] !== sweeping)
+      fail($sformatf("STATUS %h in steady traffic", value));
+  endtask
+
+  // workload: four echoes, throughput and adaptation
+  task automatic test_workload();
+    int          lags [4] = '{23, 146, 309, 471};
+    int          amplitudes [4] = '{4, -3, 3, 2};
+    logic [31:0] sweeps_start;
+    logic [31:0] sweeps_end;
+    logic [31:0] value;
+    logic [7:0]  tag;
+    longint      cycles_start;
+    longint      cycles_end;
+    real         figure;
+    bit          found [4];
+    int          echo;
+    int          held [8];
+    int          now;
+    set_echoes(4, lags, amplitudes);
+    expect_register(CONTROL, CONTROL_RESET);
+    ready_mode = READY_ALWAYS;
+    offer_rules = 1'b1;
+    start_traffic(1'b1);
+    wait_status(SWEEPING, 1'b1);
+
+    // throughput window over the four placements
+    cycles_start = core_cycles;
+    read_value(SWEEPS, sweeps_start);
+    wait_accepts(4, 20000, "four placements");
+    wait_core(2000);
+    cycles_end = core_cycles;
+    read_value(SWEEPS, sweeps_end);
+    figure = 512.0 * real'(sweeps_end - sweeps_start) / real'(cycles_end - cycles_start);
+    $display("FIGURE lag_updates_per_cycle %0.3f", figure);
+    note($sformatf("%0d sweeps in %0d core cycles", sweeps_end - sweeps_start, cycles_end - cycles_start));
+    if (figure < 15.8)
+      fail($sformatf("lag_updates_per_cycle %0.3f is below 15.8", figure));
+    if (sweeps_end > 32'(core_cycles / 32) || (sweeps_end - sweeps_start) * 32 > 32'(cycles_end - cycles_start + 64))
+      fail($sformatf("SWEEPS %0d and %0d: more sweeps than 32-cycle slots", sweeps_start, sweeps_end));
+
+    foreach (found[k])
+      found[k] = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      note($sformatf("placed group %0d at lag %0d, peak %0d over %0d sweeps", payload_group(accepts[i]),
+                     payload_lag(accepts[i]), $signed(payload_value(accepts[i])), payload_dwell(accepts[i])));
+      echo = echo_of_lag(payload_lag(accepts[i]));
+      if (echo < 0 || found[echo])
+        fail($sformatf("update %h is not at a new echo", accepts[i]));
+      found[echo] = 1'b1;
+      check_peak_size(payload_value(accepts[i]), echo_amplitude[echo], payload_dwell(accepts[i]), "placement peak");
+    end
+
+    // residual after placement
+    wait_generation(2);
+    for (int k = 0; k < 4; k++) begin
+      read_profile(lags[k], value, tag);
+      if (magnitude(value) * 4 > 40 * 64 * (amplitudes[k] < 0 ? -amplitudes[k] : amplitudes[k]))
+        fail($sformatf("profile at echo lag %0d is still %0d after placement", lags[k], $signed(value)));
+    end
+    check_coefficients(12);
+    check_status_clean(1'b1);
+    expect_register(STATUS, 32'h0000_0f00, 32'h0000_1f00);
+
+    // R12: a long idle holds the coefficients
+    stop_traffic();
+    wait_ns(200.0);
+    for (int g = 0; g < 4; g++)
+      read_coefficient(g, 0, held[g]);
+    wait_ns(2000.0);
+    for (int g = 0; g < 4; g++) begin
+      read_coefficient(g, 0, now);
+      if (now != held[g])
+        fail($sformatf("COEF0[%0d] moved from %0d to %0d with no words arriving", g, held[g], now));
+    end
+  endtask
+
+  // bit-exact cases: the first dwell after a reset, candidates are the words that can be newest
+  function automatic logic [63:0] offer_candidates(int case_index, logic [63:0] payload, int sweeps);
+    logic [63:0] candidates;
+    candidates = '0;
+    for (int word = FIRST_CANDIDATE; word < CASE_WORDS; word++)
+      if (expect_entry(case_index, word, 0) == 1
+          && expect_entry(case_index, word, 1) == 32'(payload_group(payload))
+          && expect_entry(case_index, word, 2) == 32'(payload_lag(payload))
+          && expect_entry(case_index, word, 3) * 32'(sweeps) == payload_value(payload))
+        candidates[word] = 1'b1;
+    return candidates;
+  endfunction
+
+  function automatic logic [63:0] profile_candidates(int case_index, int slot, logic [31:0] value, int sweeps);
+    logic [63:0] candidates;
+    candidates = '0;
+    for (int word = FIRST_CANDIDATE; word < CASE_WORDS; word++)
+      if (expect_entry(case_index, word, 0) == 1
+          && expect_entry(case_index, word, 4 + slot) * 32'(sweeps) == value)
+        candidates[word] = 1'b1;
+    return candidates;
+  endfunction
+
+  task automatic load_case(int case_index);
+    logic [31:0] group;
+    write_control(int'(setup_entry(case_index, 0)[11:8]), int'(setup_entry(case_index, 0)[7:4]));
+    for (int g = 0; g < GROUPS; g++) begin
+      group = setup_entry(case_index, 2 + g);
+      if (group[16])
+        place_group(g, int'(group[9:0]), int'($signed(setup_entry(case_index, 6 + g))),
+                    int'($signed(setup_entry(case_index, 10 + g))));
+    end
+  endtask
+
+  task automatic run_case(int case_index);
+    logic [63:0] payload;
+    logic [63:0] candidates;
+    logic [31:0] value;
+    logic [7:0]  tag;
+    int          sweeps;
+    int          lag;
+    int          first;
+    source_case = 1'b1;
+    case_number = case_index;
+    echo_count = 0;
+    ready_mode = READY_NEVER;
+    offer_rules = 1'b1;
+    first = offers.size();
+    start_traffic(1'b1);
+    wait_offers(first + 1, 4000, $sformatf("case %0d", case_index));
+    payload = offers[first];
+    sweeps = payload_dwell(payload);
+    if (sweeps != 1 << dwell_setting)
+      fail($sformatf("case %0d: first dwell after reset was %0d sweeps", case_index, sweeps));
+    candidates = offer_candidates(case_index, payload, sweeps);
+    if (candidates == 0)
+      fail($sformatf("case %0d: offer %h (lag %0d, peak %0d) matches no word; word 12 gives lag %0d, peak %0d",
+                     case_index, payload, payload_lag(payload), $signed(payload_value(payload)),
+                     expect_entry(case_index, 12, 2), $signed(expect_entry(case_index, 12, 3))));
+    for (int slot = 0; slot < PROFILE_LAGS; slot++) begin
+      lag = int'(setup_entry(case_index, 16 + slot));
+      read_profile(lag, value, tag);
+      if (tag !== 8'd1)
+        fail($sformatf("case %0d: profile read of lag %0d has tag %0d, expected 1", case_index, lag, tag));
+      candidates &= profile_candidates(case_index, slot, value, sweeps);
+      if (candidates == 0)
+        fail($sformatf("case %0d: profile at lag %0d is %0d, matching no word that also fits the offer",
+                       case_index, lag, $signed(value)));
+    end
+    note($sformatf("case %0d: offer %h matches, newest word among %b", case_index, payload, candidates));
+    expect_register(GENERATION, 32'd1);
+  endtask
+
+  // a profile read across swaps must be a whole number of sweeps of the constant word
+  function automatic int sweeps_of(int case_index, int slot, logic [31:0] value);
+    longint single;
+    single = longint'($signed(expect_entry(case_index, 20, 4 + slot)));
+    if (single == 0)
+      return value == 0 ? 0 : -1;
+    if (longint'($signed(value)) % single != 0)
+      return -1;
+    return int'(longint'($signed(value)) / single);
+  endfunction
+
+  function automatic int strongest_slot(int case_index);
+    int best;
+    best = 0;
+    for (int slot = 1; slot < PROFILE_LAGS; slot++)
+      if (magnitude(expect_entry(case_index, 20, 4 + slot)) > magnitude(expect_entry(case_index, 20, 4 + best)))
+        best = slot;
+    return best;
+  endfunction
+
+  task automatic register_map_checks();
+    packet_t     sent;
+    packet_t     reply;
+    logic [31:0] value;
+    logic [7:0]  tag;
+    logic [11:0] unmapped [6] = '{12'h005, 12'h013, 12'h020, 12'h1ff, 12'h400, 12'hfff};
+    expect_register(CONTROL, CONTROL_RESET);
+    expect_register(COMMAND, 32'h0);
+    expect_register(GENERATION, 32'h0);
+    expect_register(SWEEPS, 32'h0);
+    wait_status(0, 1'b1);
+    expect_register(STATUS, 32'h0000_000f, 32'h0000_3fff);
+    for (int g = 0; g < GROUPS; g += 3) begin
+      expect_register(group_address(g), 32'h0);
+      expect_register(coefficient_address(g, 0), 32'h0);
+      expect_register(coefficient_address(g, 1), 32'h0);
+    end
+    foreach (unmapped[i]) begin
+      write_register(unmapped[i], 32'hdead_beef);
+      expect_register(unmapped[i], 32'h0);
+    end
+
+    // read-only and illegal writes
+    write_register(STATUS, 32'hffff_ffff);
+    write_register(GENERATION, 32'hffff_ffff);
+    write_register(SWEEPS, 32'hffff_ffff);
+    expect_register(STATUS, 32'h0000_000f, 32'h0000_3fff);
+    expect_register(GENERATION, 32'h0);
+    expect_register(SWEEPS, 32'h0);
+    write_register(group_address(3), 32'h0001_0207);
+    write_register(group_address(3), 32'h0001_0007);
+    expect_register(group_address(3), 32'h0);
+    write_register(group_address(3), 32'h0001_0206);
+    expect_register(group_address(3), 32'h0001_0206);
+    expect_register(STATUS, 32'h0000_0800, 32'h0000_0f00);
+    write_register(coefficient_address(3, 0), 32'h0000_03ff);
+    write_register(coefficient_address(3, 1), 32'habcd_e9ff);
+    expect_register(coefficient_address(3, 0), 32'hffff_ffff);
+    expect_register(coefficient_address(3, 1), 32'h0000_01ff);
+    write_register(group_address(3), 32'h0);
+    expect_register(group_address(3), 32'h0);
+    expect_register(coefficient_address(3, 0), 32'h0);
+    expect_register(coefficient_address(3, 1), 32'h0);
+    write_register(coefficient_address(1, 1), 32'h0000_0200);
+    expect_register(coefficient_address(1, 1), 32'hffff_fe00);
+    write_register(group_address(1), 32'h0001_0008);
+    expect_register(group_address(1), 32'h0001_0008);
+    expect_register(coefficient_address(1, 1), 32'h0);
+    write_register(group_address(1), 32'h0);
+    write_register(CONTROL, 32'hffff_f5a4);
+    expect_register(CONTROL, 32'h0000_05a0, CONTROL_MASK);
+    write_register(COMMAND, 32'h0);
+    expect_register(COMMAND, 32'h0);
+    expect_register(CONTROL, 32'h0000_05a0, CONTROL_MASK);
+
+    // hop count, done and no-operation packets pass the node
+    sent = make_packet(WRITE, CONTROL, 32'h0000_0621, 8'd5);
+    transact(sent, reply);
+    sent.hop = 8'd4;
+    if (reply !== sent)
+      fail($sformatf("packet for a later node came back as %h, expected %h", reply, sent));
+    sent = make_packet(WRITE, CONTROL, 32'h0000_0621);
+    sent.done = 1'b1;
+    sent.status = ACCEPTED;
+    transact(sent, reply);
+    if (reply !== sent)
+      fail($sformatf("finished packet came back as %h", reply));
+    sent = make_packet(NOP, CONTROL, 32'h0000_0621);
+    transact(sent, reply);
+    if (reply !== sent)
+      fail($sformatf("no-operation packet came back as %h", reply));
+    expect_register(CONTROL, 32'h0000_05a0, CONTROL_MASK);
+
+    // the profile set is undefined before the first swap, but the read is served
+    read_profile(100, value, tag);
+    if (tag !== 8'd0)
+      fail($sformatf("profile read before any swap has tag %0d", tag));
+  endtask
+
+  task automatic test_exact();
+    logic [31:0] value;
+    logic [31:0] generation;
+    logic [7:0]  tag;
+    logic [63:0] payload;
+    int          sweeps;
+    int          common;
+    int          lag;
+    int          slot;
+    int          tag_sweeps [256];
+    packet_t     request;
+    packet_t     write;
+    packet_t     collect;
+    packet_t     reply;
+    int          request_index;
+    int          write_index;
+    int          collect_index;
+    bit          ok;
+    register_map_checks();
+
+    // R10: first dwell after rst_n, then after soft resets
+    load_case(0);
+    run_case(0);
+    for (int c = 1; c < 4; c++) begin
+      stop_traffic();
+      soft_reset();
+      expect_register(GENERATION, 32'h0);
+      load_case(c);
+      run_case(c);
+    end
+
+    // group writes that meet the pending offer of case 3
+    payload = offers[offers.size() - 1];
+    offer_rules = 1'b0;
+    write_register(group_address(1), 32'h0001_0040);
+    expect_register(group_address(1), 32'h0001_0040);
+    expect_register(STATUS, 32'h0000_1f00, 32'h0000_1f00);
+    write_register(group_address(1), 32'h0);
+    expect_register(group_address(1), 32'h0);
+    expect_register(STATUS, 32'h0000_1d00, 32'h0000_1f00);
+    if (tap_data !== payload || tap_valid !== 1'b1)
+      fail("a GROUP write changed the pending offer");
+    ready_mode = READY_ONCE;
+    wait_accepts(accepts.size() + 1, 200, "case 3 acceptance");
+    expect_register(group_address(1), 32'h0001_0000 | 32'(payload_lag(payload)));
+    expect_register(coefficient_address(1, 0), 32'h0);
+    expect_register(coefficient_address(1, 1), 32'h0);
+
+    // case 4: new coefficients, then a held profile
+    for (int g = 2; g < GROUPS; g++)
+      for (int tap = 0; tap < 2; tap++)
+        if (setup_entry(4, 6 + 4 * tap + g) != setup_entry(3, 6 + 4 * tap + g))
+          write_register(coefficient_address(g, tap), setup_entry(4, 6 + 4 * tap + g));
+    wait_generation(2);
+    write_control(2, 0, 1'b1);
+    read_value(GENERATION, generation);
+    common = 0;
+    for (slot = 0; slot < PROFILE_LAGS; slot++) begin
+      lag = int'(setup_entry(4, 16 + slot));
+      read_profile(lag, value, tag);
+      if (tag !== generation[7:0])
+        fail($sformatf("held profile read of lag %0d has tag %0d, GENERATION %0d", lag, tag, generation));
+      sweeps = sweeps_of(4, slot, value);
+      if (sweeps < 0 || (sweeps != 0 && common != 0 && sweeps != common))
+        fail($sformatf("held profile at lag %0d is %0d, not %0d sweeps of %0d", lag, $signed(value),
+                       common, $signed(expect_entry(4, 20, 4 + slot))));
+      if (sweeps != 0)
+        common = sweeps;
+    end
+    if (common < 4)
+      fail($sformatf("held profile has %0d sweeps, dwell is 4", common));
+    expect_register(GENERATION, generation);
+
+    // R7: reads across swaps at a 1-sweep dwell carry their own generation
+    write_control(0, 0);
+    slot = strongest_slot(4);
+    lag = int'(setup_entry(4, 16 + slot));
+    foreach (tag_sweeps[i])
+      tag_sweeps[i] = 0;
+    for (int i = 0; i < 6; i++) begin
+      read_profile(lag, value, tag);
+      sweeps = sweeps_of(4, slot, value);
+      if (sweeps < 1 || sweeps > 3)
+        fail($sformatf("1-sweep dwell profile at lag %0d is %0d (tag %0d)", lag, $signed(value), tag));
+      if (tag_sweeps[tag] != 0 && tag_sweeps[tag] != sweeps)
+        fail($sformatf("two reads of generation %0d disagree", tag));
+      tag_sweeps[tag] = sweeps;
+    end
+
+    // R7: read request at a 1-sweep dwell, a register write behind it, then the collect
+    request = make_packet(READ, profile_address(lag), 32'h0);
+    write = make_packet(WRITE, CONTROL, control_value(0, 0, 1'b1, 1'b1));
+    collect = make_packet(COLLECT, profile_address(lag), 32'h0);
+    ring_send(request, request_index);
+    ring_send(write, write_index);
+    ring_send(collect, collect_index);
+    ring_wait(request_index, reply, ok);
+    check_reply(request, reply);
+    if (reply.status != ACCEPTED)
+      fail($sformatf("read request at a 1-sweep dwell got status %0d", reply.status));
+    ring_wait(write_index, reply, ok);
+    check_reply(write, reply);
+    if (reply.status != ACCEPTED)
+      write_register(CONTROL, control_value(0, 0, 1'b1, 1'b1));
+    ring_wait(collect_index, reply, ok);
+    check_reply(collect, reply);
+    for (int poll = 0; poll < 20 && reply.status != ACCEPTED; poll++) begin
+      transact(collect, reply);
+      check_reply(collect, reply);
+    end
+    if (reply.status != ACCEPTED)
+      fail("profile read at a 1-sweep dwell never served");
+    sweeps = sweeps_of(4, slot, reply.data);
+    if (sweeps < 1 || sweeps > 3)
+      fail($sformatf("profile read behind a write is %0d", $signed(reply.data)));
+    expect_register(CONTROL, control_value(0, 0, 1'b1, 1'b1), CONTROL_MASK);
+    read_value(GENERATION, generation);
+    wait_ns(1000.0);
+    read_profile(lag, value, tag);
+    if (tag !== generation[7:0])
+      fail($sformatf("profile read with hold has tag %0d, GENERATION %0d", tag, generation));
+    expect_register(GENERATION, generation);
+    check_status_clean(1'b1);
+  endtask
+
+  // coefficients read one at a time while adapting must follow the trajectory in order
+  function automatic int trajectory_index(int adapt, int coefficient, int value, int from);
+    for (int update = from; update < UPDATES; update++)
+      if (int'($signed(case_trajectory[(adapt * UPDATES + update) * 8 + coefficient])) == value)
+        return update;
+    return -1;
+  endfunction
+
+  task automatic run_adapt(int case_index, bit freeze_early);
+    int adapt;
+    int value [8];
+    int update;
+    int frozen;
+    adapt = case_index - FIRST_ADAPT_CASE;
+    stop_traffic();
+    soft_reset();
+    load_case(case_index);
+    write_control(0, 0);
+    source_case = 1'b1;
+    case_number = case_index;
+    start_traffic(1'b1);
+    wait_status(HISTORY_FULL, 1'b1);
+    write_control(0, int'(setup_entry(case_index, 0)[7:4]));
+    if (!freeze_early) begin
+      update = 0;
+      for (int i = 0; i < 16; i++) begin
+        read_coefficient(i % 8 / 2, i % 2, value[i % 8]);
+        update = trajectory_index(adapt, i % 8, value[i % 8], update);
+        if (update < 0)
+          fail($sformatf("case %0d: COEF%0d[%0d] reads %0d, off the LMS trajectory", case_index, i % 2, i % 8 / 2,
+                         value[i % 8]));
+      end
+    end
+    stop_traffic();
+    for (int i = 0; i < 8; i++)
+      read_coefficient(i / 2, i % 2, value[i]);
+    frozen = -1;
+    for (int candidate = 0; candidate < UPDATES && frozen < 0; candidate++) begin
+      frozen = candidate;
+      for (int i = 0; i < 8; i++)
+        if (int'($signed(case_trajectory[(adapt * UPDATES + candidate) * 8 + i])) != value[i])
+          frozen = -1;
+    end
+    if (frozen < 0)
+      fail($sformatf("case %0d: coefficients %0d %0d %0d %0d %0d %0d %0d %0d are no state of the LMS trajectory",
+                     case_index, value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7]));
+    note($sformatf("case %0d: coefficients at update %0d of the trajectory", case_index, frozen + 1));
+  endtask
+
+  task automatic test_cases();
+    for (int c = 5; c < FIRST_ADAPT_CASE; c++) begin
+      stop_traffic();
+      soft_reset();
+      load_case(c);
+      run_case(c);
+    end
+    run_adapt(FIRST_ADAPT_CASE, 1'b1);
+    for (int c = FIRST_ADAPT_CASE + 1; c < CASES; c++)
+      run_adapt(c, 1'b0);
+  endtask
+
+  // R1 and R6: echoes at the ends of the range and a split echo, under irregular word gaps
+  task automatic check_neighbour_rule(logic [63:0] payload, int lags [], logic [31:0] values [], string what);
+    int          lag;
+    int          peak;
+    logic [31:0] at [int];
+    lag = payload_lag(payload);
+    foreach (lags[i])
+      at[lags[i]] = values[i];
+    if (!at.exists(lag) || !at.exists(lag + 1))
+      fail($sformatf("%s: profile around lag %0d was not read", what, lag));
+    if (at[lag] === payload_value(payload) && (lag == FIRST_LAG || !at.exists(lag - 1)
+        || !(magnitude(at[lag - 1]) > magnitude(at[lag + 1]))))
+      peak = lag;
+    else if (at[lag + 1] === payload_value(payload)
+             && (lag + 1 == LAST_LAG || magnitude(at[lag]) > magnitude(at[lag + 2])))
+      peak = lag + 1;
+    else
+      fail($sformatf("%s: offer %h breaks the neighbour rule (%0d %0d %0d %0d around %0d)", what, payload,
+                     $signed(at.exists(lag - 1) ? at[lag - 1] : 0), $signed(at[lag]), $signed(at[lag + 1]),
+                     $signed(at.exists(lag + 2) ? at[lag + 2] : 0), lag));
+    foreach (lags[i])
+      if (magnitude(values[i]) > magnitude(at[peak]) || (lags[i] < peak && magnitude(values[i]) == magnitude(at[peak])))
+        fail($sformatf("%s: lag %0d (%0d) beats the picked peak %0d (%0d)", what, lags[i], $signed(values[i]),
+                       peak, $signed(at[peak])));
+  endtask
+
+  task automatic test_reflections();
+    int          lags [4] = '{8, 300, 519, 180};
+    int          amplitudes [4] = '{2, -2, 2, 1};
+    int          split_lags [4] = '{400, 401, 0, 0};
+    int          split_amplitudes [4] = '{4, 2, 0, 0};
+    int          read_lags [] = '{8, 9, 10, 179, 180, 181, 182, 183, 236, 299, 300, 301, 364, 455, 518, 519};
+    logic [31:0] values [];
+    logic [31:0] value;
+    logic [7:0]  tag;
+    logic [63:0] payload;
+    int          sweeps;
+    int          placed [$];
+    // the echo at 180 is split, with the stronger part one lag later
+    set_echoes(4, lags, amplitudes);
+    echo_count = 5;
+    echo_lag[4] = 181;
+    echo_amplitude[4] = 3;
+    gap_percent = 10;
+    ready_mode = READY_NEVER;
+    offer_rules = 1'b1;
+    start_traffic(1'b1);
+    wait_offers(1, 8000, "first dwell");
+    payload = offers[0];
+    sweeps = payload_dwell(payload);
+    values = new[read_lags.size()];
+    foreach (read_lags[i]) begin
+      read_profile(read_lags[i], values[i], tag);
+      if (tag !== 8'd1)
+        fail($sformatf("profile read of lag %0d has tag %0d", read_lags[i], tag));
+    end
+    check_neighbour_rule(payload, read_lags, values, "first dwell");
+    if (payload_lag(payload) != 180 || payload_group(payload) != 0)
+      fail($sformatf("first offer %h, expected group 0 at lag 180 for the split echo", payload));
+    check_peak_size(values[0], 2, sweeps, "echo at lag 8");
+    check_peak_size(values[10], -2, sweeps, "echo at lag 300");
+    check_peak_size(values[15], 2, sweeps, "echo at lag 519");
+    check_peak_size(values[5], 3, sweeps, "split echo at lag 181");
+    for (int i = 0; i < read_lags.size(); i++)
+      if (!(read_lags[i] inside {8, 180, 181, 300, 519}) && magnitude(values[i]) > 40 * sweeps)
+        fail($sformatf("profile at lag %0d is %0d, an echo leaking from a true lag", read_lags[i], $signed(values[i])));
+
+    // the remaining echoes land at fixed lags: 8 has no lower neighbour, 519 forces 518
+    ready_mode = READY_ALWAYS;
+    wait_accepts(4, 16000, "four placements");
+    for (int i = 0; i < 4; i++)
+      placed.push_back(payload_lag(accepts[i]));
+    placed.sort();
+    if (placed[0] != 8 || placed[1] != 180 || !(placed[2] inside {299, 300}) || placed[3] != 518)
+      fail($sformatf("groups placed at %0d %0d %0d %0d, expected 8, 180, 299 or 300, 518",
+                     placed[0], placed[1], placed[2], placed[3]));
+    wait_generation(2);
+    check_coefficients(12);
+    check_status_clean(1'b1);
+
+    // R6 the other way round: the lower lag of the split is the stronger
+    stop_traffic();
+    soft_reset();
+    gap_percent = 10;
+    set_echoes(2, split_lags, split_amplitudes);
+    write_control(5, 2);
+    ready_mode = READY_NEVER;
+    start_traffic(1'b1);
+    wait_offers(offers.size() + 1, 6000, "split echo");
+    payload = offers[offers.size() - 1];
+    read_lags = '{399, 400, 401, 402};
+    values = new[4];
+    foreach (read_lags[i])
+      read_profile(read_lags[i], values[i], tag);
+    check_neighbour_rule(payload, read_lags, values, "lower split stronger");
+    if (payload_lag(payload) != 400)
+      fail($sformatf("offer %h for the split echo at 400 and 401", payload));
+  endtask
+
+  // R5: tap_ready rising at every cycle offset of a sweep
+  task automatic test_backpressure();
+    int lags [4] = '{250, 0, 0, 0};
+    int amplitudes [4] = '{7, 0, 0, 0};
+    int echo_group;
+    int victim;
+    int count;
+    set_echoes(1, lags, amplitudes);
+    write_control(0, 0);
+    offer_rules = 1'b1;
+    ready_mode = READY_DELAY;
+    start_traffic(1'b1);
+    echo_group = -1;
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1)
+        write_control(3, 0);
+      for (int offset = 0; offset <= 32; offset++) begin
+        ready_delay = round == 0 ? offset : 32 * random_range(0, 9) + offset;
+        count = accepts.size();
+        if (lowest_free_group() < 0) begin
+          victim = random_range(0, 3);
+          if (victim == echo_group && offset % 8 != 0)
+            victim = (victim + 1) % GROUPS;
+          remove_group(victim);
+        end
+        wait_accepts(count + 1, 3000, $sformatf("offset %0d", offset));
+        if (echo_of_lag(payload_lag(accepts[count])) == 0) begin
+          if (echo_group >= 0 && placed_groups[echo_group] && echo_group != payload_group(accepts[count]))
+            fail($sformatf("echo at lag 250 placed twice, by groups %0d and %0d", echo_group, payload_group(accepts[count])));
+          echo_group = payload_group(accepts[count]);
+        end
+      end
+      while (lowest_free_group() >= 0)
+        wait_accepts(accepts.size() + 1, 3000, "all groups placed");
+    end
+    if (echo_group < 0)
+      fail("the echo at lag 250 was never offered");
+
+    // random ready
+    ready_mode = READY_RANDOM;
+    for (int i = 0; i < 12; i++) begin
+      count = accepts.size();
+      if (lowest_free_group() < 0)
+        remove_group(random_range(0, 3));
+      wait_accepts(count + 1, 4000, "random ready");
+    end
+    check_status_clean(1'b1);
+  endtask
+
+  // each reset alone in mid-traffic, and together
+  task automatic status_after_restart(string what);
+    logic [31:0] value;
+    logic [31:0] sweeps_first;
+    wait_status(0, 1'b1);
+    read_value(STATUS, value);
+    if (value[3:0] !== 4'hf || value[STARTED] || value[MISALIGNED] || value[OVERFLOW] || value[SWEEPING])
+      fail($sformatf("%s: STATUS %h while valid never fell", what, value));
+    read_value(SWEEPS, sweeps_first);
+    wait_ns(500.0);
+    expect_register(SWEEPS, sweeps_first);
+  endtask
+
+  task automatic test_resets();
+    int          lags [4] = '{60, 333, 0, 0};
+    int          amplitudes [4] = '{5, -4, 0, 0};
+    logic [31:0] value;
+    logic [63:0] payload;
+    packet_t     sent;
+    packet_t     reply;
+    packet_t     collect;
+    int          index;
+    int          collect_index;
+    bit          ok;
+    int          count;
+    set_echoes(2, lags, amplitudes);
+    write_control(3, 0);
+    offer_rules = 1'b1;
+    ready_mode = READY_NEVER;
+    start_traffic(1'b1);
+    wait_offers(1, 3000, "first offer");
+    payload = offers[0];
+    place_group(3, 200, 99, -99);
+
+    // resync alone: the offer stays, the lanes idle until the next gap (R2)
+    write_register(COMMAND, RESYNC);
+    status_after_restart("resync");
+    if (tap_valid !== 1'b1 || tap_data !== payload)
+      fail("resync dropped the pending offer");
+    expect_register(group_address(3), 32'h0001_00c8);
+    expect_register(coefficient_address(3, 0), 32'd99);
+    insert_gap(20);
+    wait_status(STARTED, 1'b1);
+    wait_status(SWEEPING, 1'b1);
+
+    // one lane drops one word: seen only at the next gap (R2)
+    drop_request = 4'b0010;
+    wait_ns(200.0);
+    expect_register(STATUS, 32'h0, 32'h1 << MISALIGNED);
+    insert_gap(20);
+    wait_ns(100.0);
+    expect_register(STATUS, 32'h1 << MISALIGNED, 32'h1 << MISALIGNED);
+
+    // soft reset alone, with the offer pending and tap_ready high right after it
+    offer_may_drop = 1'b1;
+    count = accepts.size();
+    write_register(COMMAND, SOFT_RESET);
+    ready_mode = READY_ALWAYS;
+    for (int cycle = 0; cycle < 200 && tap_valid === 1'b1; cycle++)
+      @(posedge core_clk);
+    if (tap_valid !== 1'b0)
+      fail("soft reset kept the offer");
+    clear_groups();
+    wait_core(20);
+    ready_mode = READY_NEVER;
+    offer_may_drop = 1'b0;
+    if (accepts.size() != count)
+      fail("an update was taken across the soft reset");
+    wait_offers(offers.size() + 1, 4000, "offer after soft reset");
+    payload = offers[offers.size() - 1];
+    if (payload_group(payload) != 0 || payload_dwell(payload) != 8 || echo_of_lag(payload_lag(payload)) < 0)
+      fail($sformatf("first offer after soft reset %h", payload));
+    expect_register(GENERATION, 32'h1);
+    expect_register(group_address(3), 32'h0);
+    expect_register(coefficient_address(3, 0), 32'h0);
+    expect_register(STATUS, 32'h0000_1000, (32'h1 << MISALIGNED) | 32'h0000_1f00);
+    expect_register(CONTROL, control_value(3, 0, 1'b0, 1'b1), CONTROL_MASK);
+
+    // rst_n alone, with an offer pending and a read request in flight
+    sent = make_packet(READ, STATUS, 32'h0);
+    ring_send(sent, index);
+    repeat (6) @(posedge ring_clk);
+    wait_ns(random_range(0, 9999) / 1000.0);
+    ready_mode = READY_ALWAYS;
+    apply_reset(40.0);
+    // a write and a collect in the first ring cycle after the ring reset ends
+    repeat (2) @(posedge ring_clk);
+    sent = make_packet(WRITE, CONTROL, control_value(5, 2, 1'b0, 1'b1));
+    collect = make_packet(COLLECT, STATUS, 32'h0);
+    ring_send(sent, index);
+    ring_send(collect, collect_index);
+    settle_after_reset();
+    ring_wait(index, reply, ok);
+    if (!ok)
+      fail("no reply to a write in the first ring cycle after reset");
+    check_reply(sent, reply);
+    if (reply.status == ACCEPTED)
+      expect_register(CONTROL, control_value(5, 2, 1'b0, 1'b1), CONTROL_MASK);
+    else
+      expect_register(CONTROL, CONTROL_RESET);
+    note($sformatf("write in the first ring cycle after reset: status %0d", reply.status));
+    ring_wait(collect_index, reply, ok);
+    if (!ok || !(reply.status inside {NOT_READY, IN_RESET, BUSY}))
+      fail($sformatf("collect after rst_n returned %h, the read was dropped", reply));
+    status_after_restart("rst_n");
+    expect_register(GENERATION, 32'h0);
+    expect_register(SWEEPS, 32'h0);
+    expect_register(group_address(0), 32'h0);
+    write_control(3, 2);
+    insert_gap(20);
+    count = accepts.size();
+    wait_accepts(count + 1, 4000, "offer after rst_n");
+    if (payload_group(accepts[count]) != 0 || echo_of_lag(payload_lag(accepts[count])) < 0)
+      fail($sformatf("first offer after rst_n %h", accepts[count]));
+
+    // soft reset and resync together
+    ready_mode = READY_NEVER;
+    wait_offers(offers.size() + 1, 4000, "offer before both");
+    offer_may_drop = 1'b1;
+    write_register(COMMAND, SOFT_RESET | RESYNC);
+    clear_groups();
+    wait_core(100);
+    if (tap_valid !== 1'b0)
+      fail("soft reset with resync kept the offer");
+    offer_may_drop = 1'b0;
+    status_after_restart("soft reset and resync");
+    expect_register(group_address(0), 32'h0);
+    expect_register(GENERATION, 32'h0);
+    insert_gap(20);
+    ready_mode = READY_ALWAYS;
+    count = accepts.size();
+    wait_accepts(count + 1, 4000, "offer after soft reset and resync");
+
+    // rst_n while a soft reset runs, and right behind a resync
+    for (int i = 0; i < 2; i++) begin
+      offer_may_drop = 1'b1;
+      write_register(COMMAND, i == 0 ? SOFT_RESET : RESYNC);
+      wait_ns(random_range(0, 20000) / 1000.0);
+      apply_reset(40.0);
+      settle_after_reset();
+      offer_may_drop = 1'b0;
+      status_after_restart("rst_n behind a command");
+      expect_register(CONTROL, CONTROL_RESET);
+      write_control(3, 2);
+      insert_gap(20);
+      count = accepts.size();
+      wait_accepts(count + 1, 4000, "offer after rst_n behind a command");
+      if (echo_of_lag(payload_lag(accepts[count])) < 0)
+        fail($sformatf("first offer after rst_n %h", accepts[count]));
+    end
+    check_status_clean(1'b1);
+  endtask
+
+  // minimum-length rst_n from a random state, at every ring cycle of a transfer and every lane phase
+  task automatic check_reset_defaults();
+    logic [31:0] value;
+    read_value(STATUS, value);
+    if ((value & 32'h0000_3fff) !== 32'h0000_000f)
+      fail($sformatf("STATUS %h after rst_n", value));
+    expect_register(CONTROL, CONTROL_RESET);
+  endtask
+
+  task automatic exact_after_reset();
+    logic [63:0] payload;
+    int          first;
+    load_case(0);
+    source_case = 1'b1;
+    case_number = 0;
+    echo_count = 0;
+    ready_mode = READY_NEVER;
+    first = offers.size();
+    restart_stream = 1'b1;
+    insert_gap(20);
+    wait_offers(first + 1, 4000, "case 0 after rst_n");
+    payload = offers[first];
+    if (payload_dwell(payload) != 1 || offer_candidates(0, payload, 1) == 0)
+      fail($sformatf("offer %h after rst_n matches no word of case 0", payload));
+  endtask
+
+  task automatic test_reset_min();
+    packet_t sent;
+    packet_t collect;
+    packet_t reply;
+    int      index;
+    int      collect_index;
+    int      kind;
+    bit      ok;
+    real     offset;
+    offer_rules = 1'b0;
+    source_case = 1'b0;
+    noise_level = 2;
+    echo_count = 0;
+    start_traffic(1'b1);
+    for (int cycle = 0; cycle < 24; cycle++) begin
+      // random start state
+      kind = cycle % 3;
+      write_control(random_range(0, 2), random_range(0, 3), 1'b0, 1'b1);
+      ready_mode = random_range(0, 1) == 1 ? READY_RANDOM : READY_NEVER;
+      if (cycle % 4 == 0)
+        place_group(random_range(0, 3), random_range(8, 518), random_range(-512, 511), random_range(-512, 511));
+      gap_percent = random_range(0, 1) * 10;
+      wait_ns(random_range(0, 300));
+      gap_percent = 0;
+
+      // a transfer in flight when rst_n falls
+      if (kind == 0)
+        sent = make_packet(WRITE, CONTROL, 32'h0000_0133);
+      else if (kind == 1)
+        sent = make_packet(READ, GENERATION, 32'h0);
+      else
+        sent = make_packet(WRITE, COMMAND, random_range(1, 3));
+      offer_may_drop = 1'b1;
+      ring_send(sent, index);
+      repeat (cycle) @(posedge ring_clk);
+      wait_ns(random_range(0, 9999) / 1000.0);
+      apply_reset(40.0);
+      settle_after_reset();
+      offer_may_drop = 1'b0;
+      ready_mode = READY_ALWAYS;
+      if (kind == 1) begin
+        collect = make_packet(COLLECT, GENERATION, 32'h0);
+        transact(collect, reply);
+        check_reply(collect, reply);
+        if (reply.status == ACCEPTED)
+          fail($sformatf("collect after rst_n returned data %h from before the reset", reply.data));
+      end
+      check_reset_defaults();
+      exact_after_reset();
+      source_case = 1'b0;
+    end
+
+    // rst_n at each phase of a lane word crossing into the core
+    for (int phase = 0; phase < 8; phase++) begin
+      @(posedge lane_clk[0]);
+      offset = phase * LANE_PERIOD / 8.0;
+      wait_ns(offset);
+      offer_may_drop = 1'b1;
+      apply_reset(40.0);
+      settle_after_reset();
+      offer_may_drop = 1'b0;
+      check_reset_defaults();
+      exact_after_reset();
+      source_case = 1'b0;
+    end
+  endtask
+
+  // R3 late lane clock, R2 misalignment, R4 overflow path and clean phases
+  task automatic test_lanes();
+    int          lags [4] = '{200, 0, 0, 0};
+    int          amplitudes [4] = '{6, 0, 0, 0};
+    logic [31:0] value;
+    int          count;
+    set_echoes(1, lags, amplitudes);
+    expect_register(STATUS, 32'h0000_000b, 32'h0000_00ff);
+    write_control(3, 2);
+    gap_percent = 0;
+    wait_ns(2000.0);
+    expect_register(STATUS, 32'h0000_000b, 32'h0000_00ff);
+    lane_clock_on[2] = 1'b1;
+    wait_ns(100.0);
+    expect_register(STATUS, 32'h0000_000f, 32'h0000_00ff);
+    offer_rules = 1'b1;
+    ready_mode = READY_ALWAYS;
+    start_traffic(1'b1);
+    wait_accepts(1, 4000, "offer after the late lane");
+    if (echo_of_lag(payload_lag(accepts[0])) != 0)
+      fail($sformatf("offer %h after the late lane clock", accepts[0]));
+    check_status_clean(1'b1);
+
+    // one lane drops one word in continuous traffic
+    drop_request = 4'b0010;
+    wait_ns(300.0);
+    expect_register(STATUS, 32'h0, 32'h1 << MISALIGNED);
+    insert_gap(20);
+    wait_ns(100.0);
+    read_value(STATUS, value);
+    if (!value[MISALIGNED] || !value[STARTED] || value[OVERFLOW])
+      fail($sformatf("STATUS %h after a one-lane drop and a gap", value));
+    remove_group(0);
+    count = accepts.size();
+    wait_accepts(count + 1, 4000, "offer after realignment");
+    if (payload_group(accepts[count]) != 0 || echo_of_lag(payload_lag(accepts[count])) != 0)
+      fail($sformatf("offer %h after realignment misses the echo at 200", accepts[count]));
+
+    // a stopped lane overflows the others
+    lane_clock_on[3] = 1'b0;
+    wait_ns(200.0);
+    expect_register(STATUS, 32'h1 << OVERFLOW, 32'h1 << OVERFLOW);
+    lane_clock_on[3] = 1'b1;
+    wait_ns(300.0);
+    expect_register(STATUS, 32'h1 << OVERFLOW, 32'h1 << OVERFLOW);
+    write_register(COMMAND, RESYNC);
+    status_after_restart("resync after overflow");
+    expect_register(group_address(0), 32'h0001_0000 | 32'(placed_lags[0]));
+    insert_gap(20);
+    wait_status(SWEEPING, 1'b1);
+
+    // a lane starts after 8 low cycles since it was armed, not 7
+    write_register(COMMAND, RESYNC);
+    wait_ns(100.0);
+    insert_gap(7);
+    expect_register(STATUS, 32'h0, 32'h1 << STARTED);
+    insert_gap(8);
+    expect_register(STATUS, 32'h1 << STARTED, (32'h1 << STARTED) | (32'h1 << MISALIGNED));
+
+    // R2: the start gap at every offset from the resync that arms the lanes
+    for (int offset = 0; offset < 16; offset += 2) begin
+      write_register(COMMAND, RESYNC);
+      #(LANE_PERIOD * offset);
+      gap_left = 16;
+      wait_ns(100.0);
+      read_value(STATUS, value);
+      if (!value[STARTED] || value[MISALIGNED] || value[OVERFLOW])
+        fail($sformatf("STATUS %h after a start gap %0d lane cycles behind a resync", value, offset));
+    end
+
+    // R4: random phases in continuous traffic never overflow
+    remove_group(0);
+    count = accepts.size();
+    wait_accepts(count + 1, 4000, "offer after resync");
+    wait_ns(3000.0);
+    check_status_clean(1'b1);
+
+    // low cycles count only from each lane's own reset: a gap that ends 6 lane
+    // cycles after rst_n rises starts no lane
+    traffic_on = 1'b0;
+    wait_ns(50.0);
+    apply_reset(40.0);
+    #(LANE_PERIOD * 6);
+    traffic_on = 1'b1;
+    settle_after_reset();
+    wait_ns(300.0);
+    expect_register(STATUS, 32'h0000_000f, 32'h0000_00ff);
+    insert_gap(20);
+    wait_status(SWEEPING, 1'b1);
+    check_status_clean(1'b1);
+  endtask
+
+  initial begin : watchdog
+    #1;
+    #(watchdog_ns);
+    fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+  end
+
+  initial begin : main
+    $timeformat(-9, 3, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    random_state = (seed + 1) * 32'h9e37_79b9;
+    if (random_state == 0)
+      random_state = 1;
+    for (int lane = 0; lane < 4; lane++)
+      lane_phase[lane] = (random32() % 1000) * LANE_PERIOD / 1000.0;
+    ring_phase = (random32() % 1000) * RING_PERIOD / 1000.0;
+    foreach (channel_level[i])
+      channel_level[i] = 0;
+    for (int lane = 0; lane < 4; lane++)
+      lane_data[lane] = '0;
+    clear_groups();
+    $readmemh("tests/cases/exact_words.hex", case_words);
+    $readmemh("tests/cases/exact_setup.hex", case_setup);
+    $readmemh("tests/cases/exact_expect.hex", case_expect);
+    $readmemh("tests/cases/exact_trajectory.hex", case_trajectory);
+    if (case_setup[0] !== 32'h0000_0001 || $isunknown(case_words[CASES * CASE_WORDS - 1])
+        || $isunknown(case_expect[CASES * CASE_WORDS * EXPECT_ENTRIES - 1])
+        || case_setup[(CASES - 1) * SETUP_ENTRIES + 1] !== 32'd5
+        || $isunknown(case_trajectory[ADAPT_CASES * UPDATES * 8 - 1]))
+      fail("tests/cases could not be read");
+    case (test_name)
+      "workload": watchdog_ns = 40000.0;
+      "exact": watchdog_ns = 120000.0;
+      "reflections": watchdog_ns = 40000.0;
+      "backpressure": watchdog_ns = 60000.0;
+      "resets": watchdog_ns = 40000.0;
+      "reset_min": watchdog_ns = 120000.0;
+      "lanes": watchdog_ns = 60000.0;
+      "cases": watchdog_ns = 120000.0;
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (test_name == "lanes")
+      lane_clock_on[2] = 1'b0;
+    note($sformatf("test %s seed %0d core period %0.6f ns lane phases %0.3f %0.3f %0.3f %0.3f", test_name, seed,
+                   core_period, lane_phase[0], lane_phase[1], lane_phase[2], lane_phase[3]));
+    fork
+      schedule_process();
+      core_clock_process();
+      ring_clock_process();
+      lane_clock_process(0);
+      lane_clock_process(1);
+      lane_clock_process(2);
+      lane_clock_process(3);
+    join_none
+    apply_reset(60.0);
+    settle_after_reset();
+    case (test_name)
+      "workload": test_workload();
+      "exact": test_exact();
+      "reflections": test_reflections();
+      "backpressure": test_backpressure();
+      "resets": test_resets();
+      "reset_min": test_reset_min();
+      "lanes": test_lanes();
+      "cases": test_cases();
+      default: ;
+    endcase
+    note($sformatf("%0d core cycles, %0d words", core_cycles, valid_entries));
+    if (failed)
+      wait (0);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
