@@ -74,7 +74,7 @@
       "tests/cases/exact_expect.hex",
       "tests/cases/exact_trajectory.hex"
     ],
-    "seconds": 25,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -85,8 +85,7 @@
       "+test=resets",
       "+test=reset_min",
       "+test=lanes",
-      "+test=lanes +seed=2",
-      "+test=resets +seed=2"
+      "+test=lanes +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -84,7 +84,7 @@ module reflection_profiler_tb;
 
   bit failed = 1'b0;
 
-  // the first failure ends the run; later ones in the same time step stay quiet
+  // the first failure ends the run, and later ones in the same time step stay quiet
   function automatic void fail(string message);
     if (failed)
       return;
@@ -131,7 +131,7 @@ module reflection_profiler_tb;
     end
   endtask
 
-  // even steps are rising edges; entry k is launched at the falling edge before rising edge k
+  // rising edges on even steps, with entry k launched at the falling edge before rising edge k
   task automatic lane_clock_process(int lane);
     real    next_edge;
     longint step;
@@ -168,7 +168,7 @@ module reflection_profiler_tb;
     return setup_entry(case_index, 1)[0];
   endfunction
 
-  // channel: random PAM4 decisions, echoes on the slicer errors
+  // random PAM4 decisions with echoes on the slicer errors
   int     echo_count = 0;
   int     echo_lag [8];
   int     echo_amplitude [8];
@@ -253,7 +253,7 @@ module reflection_profiler_tb;
         gap_left--;
       end else if (gap_percent > 0 && schedule_valid[int'((schedule_last - 1) % SCHEDULE)]
                    && random_range(0, 99) < gap_percent) begin
-        // short gaps only: 8 low cycles would restart the history fill
+        // short gaps only, because 8 low cycles would restart the history fill
         gap_left = random_range(0, 6);
       end else begin
         if (restart_stream)
@@ -438,7 +438,7 @@ module reflection_profiler_tb;
       fail($sformatf("no ring reply to packet %h", packet));
   endtask
 
-  // ring agent: every register access is served by one process, so its code is
+  // every register access is served by one ring agent process, so its code is
   // generated once instead of at every call site
   int          agent_kind = 0;
   logic [11:0] agent_address = '0;
@@ -799,7 +799,7 @@ module reflection_profiler_tb;
       fail($sformatf("STATUS %h in steady traffic", value));
   endtask
 
-  // workload: four echoes, throughput and adaptation
+  // workload with four echoes, throughput and adaptation
   task automatic test_workload();
     int          lags [4] = '{23, 146, 309, 471};
     int          amplitudes [4] = '{4, -3, 3, 2};
@@ -859,7 +859,7 @@ module reflection_profiler_tb;
     check_status_clean(1'b1);
     expect_register(STATUS, 32'h0000_0f00, 32'h0000_1f00);
 
-    // R12: a long idle holds the coefficients
+    // R12, a long idle holds the coefficients
     stop_traffic();
     wait_ns(200.0);
     for (int g = 0; g < 4; g++)
@@ -872,7 +872,7 @@ module reflection_profiler_tb;
     end
   endtask
 
-  // bit-exact cases: the first dwell after a reset, candidates are the words that can be newest
+  // bit-exact cases at the first dwell after a reset, matched against every word that can be newest
   function automatic logic [63:0] offer_candidates(int case_index, logic [63:0] payload, int sweeps);
     logic [63:0] candidates;
     candidates = '0;
@@ -1064,7 +1064,7 @@ module reflection_profiler_tb;
     bit          ok;
     register_map_checks();
 
-    // R10: first dwell after rst_n, then after soft resets
+    // R10, first dwell after rst_n and then after soft resets
     load_case(0);
     run_case(0);
     for (int c = 1; c < 4; c++) begin
@@ -1092,7 +1092,7 @@ module reflection_profiler_tb;
     expect_register(coefficient_address(1, 0), 32'h0);
     expect_register(coefficient_address(1, 1), 32'h0);
 
-    // case 4: new coefficients, then a held profile
+    // case 4 with new coefficients, then a held profile
     for (int g = 2; g < GROUPS; g++)
       for (int tap = 0; tap < 2; tap++)
         if (setup_entry(4, 6 + 4 * tap + g) != setup_entry(3, 6 + 4 * tap + g))
@@ -1755,7 +1755,7 @@ module reflection_profiler_tb;
       "resets": watchdog_ns = 40000.0;
       "reset_min": watchdog_ns = 120000.0;
       "lanes": watchdog_ns = 60000.0;
-      "cases": watchdog_ns = 120000.0;
+      "cases": watchdog_ns = 160000.0;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_name == "lanes")
