@@ -1,0 +1,152 @@
+source flow/settings.tcl
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+set_thread_count $threads
+set start_time [clock seconds]
+
+proc log_time {} {
+  puts [format "elapsed %d s" [expr {[clock seconds] - $::start_time}]]
+}
+
+# views at the slow corner, first flavor first
+source $platform/liberty_suppressions.tcl
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor $vt_flavors {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $platform/lef/$macro_master.lef
+foreach flavor $vt_flavors {
+  foreach family {INVBUF SIMPLE AO OA SEQ} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${flavor}VT_${slow_corner}_nldm_2*.lib*]
+  }
+}
+read_liberty $platform/lib/NLDM/$macro_master.lib
+
+# A name in the constraints that matches nothing is an error here, not a
+# warning, so that a renamed port or clock stops the flow.
+proc read_constraints {file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::unchecked_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::unchecked_QUERY {*}$args]
+      if {![llength $found]} {
+        error "QUERY $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $file} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::unchecked_$query ::$query
+  }
+  if {$failed} {
+    error "$file: $message"
+  }
+}
+
+proc set_dont_use_cells {} {
+  foreach pattern $::dont_use_cells {
+    set_dont_use [get_lib_cells */$pattern]
+  }
+}
+
+proc load_stage {stage} {
+  read_db $::build/$stage.odb
+  read_constraints constraints/func.sdc
+  set_dont_use_cells
+  source $::platform/setRC.tcl
+}
+
+# Every endpoint is timed and every input has a delay, apart from rst_n,
+# which only a set_max_delay bounds.
+proc check_constraints {} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  set problems [string trim [sta::redirect_string_end]]
+  sta::redirect_string_begin
+  check_setup -verbose -no_input_delay
+  set missing [lrange [split [string trim [sta::redirect_string_end]] "\n"] 1 end]
+  foreach port $missing {
+    if {[string trim $port] ne "rst_n"} {
+      append problems "\ninput without delay: $port"
+    }
+  }
+  if {$problems ne ""} {
+    error "constraints incomplete:\n$problems"
+  }
+}
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+# every supply pin on its net, and each net one connected grid
+proc check_supplies {args} {
+  set unconnected {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $unconnected]} {
+    error "[llength $unconnected] supply pins without a net: [lrange $unconnected 0 9]"
+  }
+  check_power_grid -net VDD {*}$args
+  check_power_grid -net VSS {*}$args
+}
+
+# worst and total negative setup slack of each path group, in ps
+proc report_clock_slack {file} {
+  set out [open $file w]
+  puts $out [format "%-12s %10s %12s %10s" group wns_ps tns_ps failing]
+  foreach group [lsort [sta::path_group_names]] {
+    sta::redirect_string_begin
+    report_checks -path_delay max -path_group [list $group] -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 0 -format end -digits 2
+    set text [sta::redirect_string_end]
+    set worst 0.0
+    set total 0.0
+    set count 0
+    foreach line [split $text "\n"] {
+      if {[regexp {\s(-?[0-9.]+) \(VIOLATED\)\s*$} $line -> slack]} {
+        set worst [expr {min($worst, $slack)}]
+        set total [expr {$total + $slack}]
+        incr count
+      }
+    }
+    puts $out [format "%-12s %10.1f %12.1f %10d" $group $worst $total $count]
+  }
+  close $out
+}
+
+# the ten worst setup paths with the units at both ends
+proc report_worst_paths {file} {
+  package require json
+  sta::redirect_string_begin
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format json
+  set paths [dict get [json::json2dict [sta::redirect_string_end]] checks]
+  set rows {}
+  foreach path $paths {
+    lappend rows [list [expr {[dict get $path slack] * 1e12}] [dict get $path startpoint] [dict get $path endpoint]]
+  }
+  set out [open $file w]
+  puts $out [format "%9s  %-14s %-14s %s" slack_ps from_unit to_unit "startpoint -> endpoint"]
+  foreach row [lrange [lsort -real -index 0 $rows] 0 9] {
+    lassign $row slack start end
+    set units {}
+    foreach point [list $start $end] {
+      if {![regexp {^(u_[a-z0-9_]+)\.} $point -> unit]} {
+        set unit [expr {[string first / $point] < 0 ? "port" : "top"}]
+      }
+      lappend units $unit
+    }
+    puts $out [format "%9.1f  %-14s %-14s %s -> %s" $slack {*}$units $start $end]
+  }
+  close $out
+}

@@ -1,0 +1,101 @@
+source flow/common.tcl
+load_stage 2_3_scan
+check_constraints
+
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# macros fixed inside the core and apart
+set core [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    error "macro [$inst getName] is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro [$inst getName] lies outside the core"
+  }
+  foreach other $macro_boxes {
+    lassign $other name x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      error "macro [$inst getName] overlaps $name"
+    }
+  }
+  lappend macro_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# global placement
+set place_density 0.60
+global_placement -timing_driven -density $place_density
+log_time
+estimate_parasitics -placement
+report_clock_slack $reports/3_global_place_slack.txt
+
+# ports buffered, then electrical and setup repair
+# Case analysis makes scan_en a constant, which buffer_ports and repair_design
+# would leave driving every scan flop directly. It is released for them and
+# held again for timing repair.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
+repair_design
+log_time
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+log_time
+report_clock_slack $reports/3_repair_slack.txt
+
+# legal placement
+detailed_placement
+log_time
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+check_supplies
+log_time
+estimate_parasitics -placement
+check_constraints
+
+write_db $build/3_place.odb
+log_time
+
+# reports
+report_clock_slack $reports/3_place_slack.txt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end \
+  -digits 1 > $reports/3_place_worst.txt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} \
+  -digits 1 > $reports/3_place_paths.txt
+report_worst_paths $reports/3_place_worst_units.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end \
+  -digits 1 > $reports/3_place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.txt
+
+set cells 0
+set area 0.0
+array set vt_count {L 0 R 0 SL 0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> name]} {
+    incr vt_count($name)
+  }
+}
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+set report [open $reports/3_place_summary.txt w]
+puts $report [format "cells %d, cell area %.1f um2" $cells $area]
+puts $report [format "flavors LVT %d, RVT %d, SLVT %d (%.1f%%)" $vt_count(L) $vt_count(R) $vt_count(SL) \
+  [expr {100.0 * $vt_count(SL) / $cells}]]
+puts $report [format "core %.3f x %.3f um, %.1f um2" [expr {[$core dx] / 1e3}] [expr {[$core dy] / 1e3}] $core_area]
+close $report
+report_design_area

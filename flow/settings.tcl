@@ -1,0 +1,29 @@
+set design reflection_profiler
+set threads 6
+
+# clocks and corner
+set core_period 941.176
+set vt_flavors {L R SL}
+set slow_corner SS
+
+# cells kept out of mapping and repair, the x4 flops because they have no scan twin
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFLQN*_ASAP7*}
+
+# floorplan
+set core_utilization 0.50
+set aspect_ratio 1.25
+set core_margin 1.08
+set macro_master fakeregfile_64x64
+set macro_gap 10.0
+set accumulator_channel 20.0
+set macro_halo 2.0
+set tap_distance 25
+
+# every third M7 track from the west edge belongs to the top
+set m7_pitch 0.064
+set m7_offset 0.016
+set m7_reserved_every 3
+
+# pins
+set pin_layer_west M4
+set pin_layer_north_south M5
