@@ -97,8 +97,8 @@ checks the fix.
      - high
      - Two stages, with a register after about four carry-save levels.
        Specification, Correlator.
-     - The synthesis and placement runs recorded in ``runs/``, timed at SS
-       with scan flops, clock gates, OCV and uncertainty, and their SLVT share.
+     - Run ``place-2`` in ``runs/``, timed at SS with scan flops, clock gates,
+       OCV and uncertainty: core_clk worst slack -1.4 ps, SLVT 3.4% of cells.
    * - R9
      - The plan's first area implied an average cell smaller than the smallest
        usable gate, left out the 19,000 cells of the canceller's lag selectors
@@ -108,7 +108,8 @@ checks the fix.
      - Area derived again at 0.11 um² a cell, with scan flops, macros and hold
        buffers, for a core of about 19,500 um², and replaced by the first
        synthesis's figures. Specification, Size and floorplan.
-     - The synthesis and placement runs recorded in ``runs/``.
+     - Runs ``synth-r16`` and ``synth-r8`` (64,798 cells) and ``place-2``
+       (core 21,648 um², 55.8% placed) in ``runs/``.
    * - R10
      - A cleared history reads as level -3 everywhere, which biased every lag
        of the first dwell after a reset by the sum of its residuals.
@@ -127,7 +128,8 @@ checks the fix.
        width is a multiple of 0.192 um. Specification, Area and outline, and
        Power grid.
      - The floorplan check script: no M7 wire, via or obstruction of the block
-       on a reserved track, in the routed database and in the abstract.
+       on a reserved track. It passes on the placed database of ``place-2``.
+       The routed database and the abstract are not built yet.
    * - R12
      - With words on 25 of 32 cycles a fixed 4-cycle update sometimes used a
        residual computed before the last coefficient change. In a long

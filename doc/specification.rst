@@ -489,8 +489,23 @@ Cell estimate
 The lag selectors need about 2,366 two-input selections a tap, 19,000 cells
 for eight taps. Each residual adds 16 products a cycle and about 1,000
 correlator cells (16,500 / 16). The total is above the planned 50,000 cells,
-and ``RESIDUALS`` = 12 would bring it to about 50,000. ``RESIDUALS`` is chosen
-from 8 to 16 by the first synthesis's count.
+and ``RESIDUALS`` is chosen from 8 to 16 by the first synthesis's count.
+
+First synthesis
+~~~~~~~~~~~~~~~
+
+The first synthesis (runs ``synth-r16`` and ``synth-r8``, recorded in
+``runs/first_synthesis.rst``) counted 74,170 cells at ``RESIDUALS`` = 16 and
+64,798 at ``RESIDUALS`` = 8. The canceller came to 26,370 cells, and the
+accumulator channel and peak picker to 15,931, three times the estimate,
+because the macro inputs and outputs are registered beside each macro and
+the picker compares 16 values a cycle. Only the correlator and the snapshot
+scale with ``RESIDUALS``, at about 1,170 cells a residual, so ``RESIDUALS`` is
+8, the accepted value nearest 50,000 cells. The flow sizes the die from the
+synthesized area of 10,758 um² (cells and macros): a core of 21,516 um² at
+50% gives a die width of sqrt(21,516 / 1.25) + 2 x 1.08 = 133.35 um, rounded up
+to 696 x 0.192 = 133.632 um, and a height of 167.040 um. The figures of the
+derivation below are the plan's estimates, kept to show the method.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
