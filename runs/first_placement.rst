@@ -87,3 +87,9 @@ sdc, constrained and exceptions.
 
 Not run: clock trees, global and detailed routing, hold with propagated
 clocks, the FF corner and the shift mode's timing.
+
+A clean clone of commit e38c67f, run through ``.ci/run`` with an empty HOME,
+rebuilt ``place-2`` from nothing in 1,134 s (placement 938 s) with the same
+figures to the last digit: 69,875 cells, core_clk -1.4 ps and -5.8 ps. The
+whole ``.ci/run`` took about 28 minutes, 392 s of it the bench and mutant
+checks.

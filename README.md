@@ -74,4 +74,21 @@ content of its inputs changes, not their dates.
 
 ## Open items
 
-Each miss stands in `signoff/pending` or `tb/pending` with its figure.
+No whole sign-off run has been made yet, so `signoff/pending` and
+`tb/pending` are empty: every check that has run passes. What is open:
+
+- Clock trees, routing, GDS, the hand-off views and a whole `signoff run`
+  in both modes at SS, TT and FF.
+- Scan chains are not stitched in the flow yet. `flow/scan_stitch.tcl` and
+  `tests/scan/run.sh` work on a database stitched before port buffering; the
+  stitcher still expects every SE pin on the `scan_en` net itself, which the
+  placed database no longer has.
+- Static IR drop: a flow estimate (not the sign-off check) read 2.8% on VDD
+  and 2.9% on VSS, and 4.2% at a macro's lumped supply point, at 130 mW of
+  pessimistic SS power.
+- Coverage is not in CI yet, and five mutants survive (the bars are met:
+  28 of 30 overall and 17 of 20 in control logic in the `.ci/run` test of
+  commit e38c67f).
+- The testbench has no word gap at every phase of the canceller's 4-cycle
+  update grid (review finding R12), and it sees FIFO occupancy only through
+  `STATUS.overflow` (R4).
