@@ -226,6 +226,7 @@ module reflection_profiler_tb;
   int       case_number = 0;
   longint   words_sent = 0;
   longint   valid_entries = 0;
+  bit [4:0] script [$];
 
   function automatic logic [223:0] next_word();
     logic [223:0] word;
@@ -247,7 +248,17 @@ module reflection_profiler_tb;
       schedule_drop[slot] = 4'b0;
       schedule_valid[slot] = 1'b0;
       schedule_word[slot] = garbage_word();
-      if (!traffic_on) begin
+      if (script.size() > 0) begin
+        // scripted entry: valid in bit 4, dropped lanes in bits 3:0
+        bit [4:0] scripted;
+        scripted = script.pop_front();
+        if (scripted[4]) begin
+          schedule_valid[slot] = 1'b1;
+          schedule_word[slot] = next_word();
+          schedule_drop[slot] = scripted[3:0];
+          valid_entries++;
+        end
+      end else if (!traffic_on) begin
         gap_left = 0;
       end else if (gap_left > 0) begin
         gap_left--;
@@ -1327,6 +1338,45 @@ module reflection_profiler_tb;
     check_neighbour_rule(payload, read_lags, values, "lower split stronger");
     if (payload_lag(payload) != 400)
       fail($sformatf("offer %h for the split echo at 400 and 401", payload));
+    check_upper_neighbours();
+  endtask
+
+  // peaks with the weaker part of the echo above them, at all 16 lag residues:
+  // the first tap is the peak itself
+  task automatic check_upper_neighbours();
+    int  peaks [4];
+    int  count;
+    int  lag;
+    bit  found;
+    for (int round = 0; round < 4; round++) begin
+      stop_traffic();
+      soft_reset();
+      echo_count = 8;
+      for (int pair = 0; pair < 4; pair++) begin
+        peaks[pair] = FIRST_LAG + 16 * (2 + 8 * pair + round) + 4 * round + pair;
+        echo_lag[2 * pair] = peaks[pair];
+        echo_amplitude[2 * pair] = 3;
+        echo_lag[2 * pair + 1] = peaks[pair] + 1;
+        echo_amplitude[2 * pair + 1] = 1;
+      end
+      write_control(5, 2);
+      ready_mode = READY_ALWAYS;
+      count = accepts.size();
+      start_traffic(1'b1);
+      wait_accepts(count + 4, 30000, $sformatf("upper neighbours, round %0d", round));
+      for (int i = count; i < count + 4; i++) begin
+        lag = payload_lag(accepts[i]);
+        found = 1'b0;
+        foreach (peaks[pair])
+          if (lag == peaks[pair])
+            found = 1'b1;
+        if (!found)
+          fail($sformatf("offer %h: lag %0d is no peak of %0d %0d %0d %0d, whose upper neighbours are the larger",
+                         accepts[i], lag, peaks[0], peaks[1], peaks[2], peaks[3]));
+      end
+      note($sformatf("upper neighbours, round %0d placed", round));
+    end
+    ready_mode = READY_NEVER;
   endtask
 
   // R5: tap_ready rising at every cycle offset of a sweep
@@ -1714,6 +1764,24 @@ module reflection_profiler_tb;
     insert_gap(20);
     wait_status(SWEEPING, 1'b1);
     check_status_clean(1'b1);
+
+    // after a start word and 6 words, lane 1 alone sees 10 low cycles: the
+    // other heads lack its start mark and are discarded, so the history
+    // stays short of 10 words
+    stop_traffic();
+    repeat (20) script.push_back(5'b00000);
+    repeat (7) script.push_back(5'b10000);
+    repeat (4) begin
+      script.push_back(5'b10010);
+      script.push_back(5'b00000);
+    end
+    repeat (2) script.push_back(5'b00000);
+    script.push_back(5'b10000);
+    #(LANE_PERIOD * 60);
+    wait_ns(200.0);
+    read_value(STATUS, value);
+    if (!value[STARTED] || !value[MISALIGNED] || value[HISTORY_FULL] || value[OVERFLOW])
+      fail($sformatf("STATUS %h after a start gap on lane 1 alone", value));
   endtask
 
   initial begin : watchdog
@@ -1750,7 +1818,7 @@ module reflection_profiler_tb;
     case (test_name)
       "workload": watchdog_ns = 40000.0;
       "exact": watchdog_ns = 120000.0;
-      "reflections": watchdog_ns = 40000.0;
+      "reflections": watchdog_ns = 70000.0;
       "backpressure": watchdog_ns = 60000.0;
       "resets": watchdog_ns = 40000.0;
       "reset_min": watchdog_ns = 120000.0;

@@ -86,9 +86,11 @@ No whole sign-off run has been made yet, so `signoff/pending` and
 - Static IR drop: a flow estimate (not the sign-off check) read 2.8% on VDD
   and 2.9% on VSS, and 4.2% at a macro's lumped supply point, at 130 mW of
   pessimistic SS power.
-- Coverage is not in CI yet, and five mutants survive (the bars are met:
-  28 of 30 overall and 17 of 20 in control logic in the `.ci/run` test of
-  commit e38c67f).
+- Coverage is not in CI yet. Three mutants survive (47 of 50 caught in
+  `signoff run --only design,bench,mutants`). Reading the RTL, each changes
+  nothing at the ports: idle reads of one macro, the snapshot shifting after
+  its 32 cycles, and the core's handshake bits cleared one cycle earlier in a
+  reset. This was reasoned, not proved.
 - The testbench has no word gap at every phase of the canceller's 4-cycle
   update grid (review finding R12), and it sees FIFO occupancy only through
   `STATUS.overflow` (R4).
