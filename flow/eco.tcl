@@ -154,6 +154,13 @@ foreach lane {0 1 2 3} {
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 set_case_analysis 0 [get_ports scan_en]
 
+# setup again, after the hold buffers
+# Hold repair may spend setup slack (-allow_setup_violations): in the run
+# release-1.0 the second round's hold buffers left the coupled case at
+# -0.7 ps on one endpoint. The slow corner is repaired once more, keeping
+# every hold buffer.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+
 # Only new and resized cells move, so the routed neighbours keep their pin
 # access.
 set locked {}
