@@ -131,8 +131,36 @@ macros rest on their typical-only model and are estimates.
      - 0 deck, 3 opens
      - see :doc:`release_1_0`
 
+   * - ``eco-5``
+     - c2b9da0, flow 8daed32
+     - two-round ECO on ``route-2``, whole sign-off run
+     - +9.2 (coupled +5.3)
+     - 0
+     - +3.4 at FF
+     - 0
+     - 0 router, 0 deck, 0 opens
+     - 74,947 cells, 10,769 um2 of cells, 57.9%
+   * - ``route-3``
+     - c2b9da0, flow 5d5071a (not merged)
+     - final stage, write-mask ties shared
+     - met
+     - 0
+     -
+     - 0
+     - 0 router
+     - see :doc:`third_route`
+   * - ``eco-6``
+     - c2b9da0, flow 5d5071a (not merged)
+     - two-round ECO on ``route-3``, not taken
+     - met
+     - 0
+     -
+     -
+     - 34 router
+     - see :doc:`third_route`
+
 The records are :doc:`first_synthesis` (``synth-r16`` and ``synth-r8``),
 :doc:`first_placement` (``place-1`` and ``place-2``), :doc:`clock_trees`
 (``cts-a`` to ``cts-c``), :doc:`first_route` and :doc:`first_signoff`
-(``route-1``), :doc:`second_route` (``route-2`` and its ECO runs), and :doc:`release_1_0`. Timing from ``route-1`` on is on extracted parasitics with
+(``route-1``), :doc:`second_route` (``route-2`` and its ECO runs), :doc:`release_1_0`, and :doc:`third_route` (``eco-5``, ``route-3``, ``eco-6``). Timing from ``route-1`` on is on extracted parasitics with
 propagated clocks.

@@ -1,0 +1,129 @@
+ECO runs after release 1.0, and the write-mask ties
+===================================================
+
+Two runs follow ``release-1.0``:
+
+- ``eco-5``: the ECO stage of commit 8daed32 on the routed database of
+  ``route-2``, and a whole sign-off run of its result from the working tree
+  (``signoff run signoff/reflection_profiler.toml -D final=6_1_eco``, with
+  ``make coupling`` and ``tests/layout/run.sh``).
+- ``route-3`` and its ECO ``eco-6``: the flow from synthesis with a
+  floorplan that gives eight write-mask pins one tie cell (commit 5d5071a,
+  on a branch that was not merged).
+
+eco-5: every net routed, coupled setup met
+------------------------------------------
+
+The stage now makes its new nets (the ``scan_in[1]`` and ``scan_in[2]``
+port buffers and each macro's clock leaf) inside the global router's
+incremental window, and repairs setup at SS once more after each round's
+hold repair, without removing buffers. Its log::
+
+   [INFO RSZ-0094] Found 39 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 36 hold buffers.
+   [INFO RSZ-0032] Inserted 350 hold buffers.
+   [INFO RSZ-0098] No setup violations found
+   nets to reroute: 861
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 142 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 153 hold buffers.
+   [INFO RSZ-0098] No setup violations found
+   second round: 306 nets rerouted
+   eco detailed route violations 0
+
+The first round is the same as that of ``eco-4``. The setup pass after hold
+repair found no endpoint inside its 5 ps margin in either round, so it
+changed nothing in this run; it stays in the stage as the repair that the
+hold buffers may need. The second round differs: 142 hold endpoints and 153
+buffers against ``eco-4``'s 161 and 190. In ``eco-4`` the second round timed
+``u_ram1``'s clock leaf without a wire, since the first round had left that
+net unrouted; here it is routed and extracted. That is the one input of the
+second round that changed, so it is the cause of the fewer buffers on the
+accumulator outputs, read from the counts and not traced path by path.
+
+The sign-off command on ``eco-5``::
+
+   PASS  slack        48 of 48 items passed
+   PASS  clocks       40 of 40 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  routing      6 of 7 items passed
+           fail pending/opens: nothing fails under the pending row reflection_profiler:routing:opens: remove the row
+   figures: setup_slack_ns=0.009154 hold_slack_ns=0.003444 power_mw=101.07 cell_area_um2=10769
+   SIGNOFF FAIL reflection_profiler (not signed off): 26 passed; failed: routing, lvs, parasitics
+
+``routing``, ``lvs`` and ``parasitics`` failed only on their pending rows,
+which named the three open nets of ``release-1.0``: ``opens`` itself passed
+(0 of 75,466 signal nets open), and so did every parasitics corner. The rows
+were removed in 6db0949. Setup is +9.2 ps at SS, hold +3.4 ps at FF, +10.1
+ps at TT, +19.4 ps at SS, both modes. The own checks::
+
+   PASS coupled setup worst slack 5.3 ps, coupling x2.0
+   FAIL starting_utilization_pct 50.05 50
+   PASS core_clk_skew_ps 60.6 80
+   PASS core_clk_insertion_ps 309.0 350
+   PASS clock_pins_with_wire_parasitics 10487 10487
+
+Starting utilization
+--------------------
+
+The outline is fixed by the limits at the die of ``route-1``, which the
+floorplan then sized at 50% from the netlist of its time. Synthesis now
+keeps the macro wrappers' 124 registers, and the check counts the netlist's
+cells and macros at the floorplan over the core: 50.05%. Three changes
+were tried on the floorplan stage alone (about 15 s each, in a separate
+build folder), each for a reason of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan
+     - reason
+     - starting utilization
+     - taken
+   * - ABC's 3,132 buffers removed, as the stock flow does at its floorplan
+     - repair_design buffers each net again by its placed load
+     - 48.9% (the floorplan's own count)
+     - no: under the check's window of one point below 50%, and further
+       from 50% than before
+   * - core margin 0.81 um (three rows) in place of 1.08 um
+     - the pins reach 0.24 um into the die
+     - 49.6% (the floorplan's own count)
+     - no: moves the west pins and the macro columns, and the margin has no
+       cause to change
+   * - eight neighbouring write-mask pins share a tie cell
+     - the floorplan gave each of the 512 tied-high ``wmask_in`` pins a tie
+       cell of its own, in front of the macro pin edges where the macro
+       inputs' hold buffers go
+     - 49.96% (512 tie cells become 64), from the cell areas of the
+       floorplan database; the check itself was not run on it
+     - tried in run ``route-3``, not taken: its ECO left 34 router
+       violations
+
+The floorplan's own count (``floorplan: ... starting utilization``) is
+taken before the tie cells are split, so it reads 49.9% for the netlist of
+``eco-5``; the check counts the floorplan database, tie cells included.
+
+route-3 and eco-6: not taken
+----------------------------
+
+The flow from synthesis with the shared write-mask ties, in a build folder
+of its own, placed, routed and reached the ECO stage like ``route-2``: no
+global-route overflow, -7.3 ps on 4 endpoints after repair at global route
+(``route-2``: met), 0 router violations after detailed routing (34 min),
+setup met at the final stage. Its floorplan check on the placed database
+passed, with 55.6% placed utilization.
+
+Its ECO took 70 minutes, against 42 for ``eco-5``: 7 setup endpoints, 66 and
+382 hold buffers in the first round, 140 in the second, and one pin without
+an access point (``u_snapshot.window_stage[1][17]_reg/SE``) that the stage's
+DRT-1231 loop handled. It ended with 34 router violations::
+
+   eco detailed route violations 34
+        17 Short, 9 Lef58EolKeepOut, 4 Metal Spacing, 2 Lef58SpacingEndOfLine,
+         1 Lef58CutSpacingTable, 1 Cut Short
+
+There was no time left in the session for another ECO round on it, so
+``eco-5`` was taken for the release, and the starting utilization stays open
+at 50.05%. The tie sharing itself is sound on the evidence of ``route-3``
+up to the final stage; the violations came in the ECO's reroute, not
+traced further.
