@@ -5,9 +5,9 @@ Run ``release-1.1`` is ``make signoff SIGNOFF_FLAGS=--record`` from a clean
 checkout of commit d4dbf5b (tag ``v1.1``), with ``build/`` linked to the
 cache that held the databases of ``route-2`` and its ECO run ``eco-5``
 (record :doc:`third_route`). No stage was rebuilt, since every stage's inputs
-equalled those of the databases. The sign-off command's verdict::
+equalled those of the databases. The lock check had nothing to compare
+from the clean checkout (N/A). The sign-off command's verdict::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design, placement, size, grid, structure, equiv, coverage, macros, bench
    PASS  lvs          7 of 7 items passed
    PASS  crossings, parasitics, electrical, corners

@@ -9,7 +9,7 @@ Two runs follow ``release-1.0``:
   ``make coupling`` and ``tests/layout/run.sh``).
 - ``route-3`` and its ECO ``eco-6``: the flow from synthesis with a
   floorplan that gives eight write-mask pins one tie cell (commit 5d5071a,
-  on a branch that was not merged).
+  on the branch write-mask-ties, not merged).
 
 eco-5: every net routed, coupled setup met
 ------------------------------------------
