@@ -13,8 +13,9 @@ project's own Yosys and OpenROAD flow driven by make.
 
 The sign-off command passes on the block: run `release-1.1`, a `make signoff`
 from a clean checkout of commit d4dbf5b (tag `v1.1`), record
-[runs/release_1_1.rst](runs/release_1_1.rst), gave SIGNOFF PASS with 28
-checks passed and five not applicable. The block is still not fully signed
+[runs/release_1_1.rst](runs/release_1_1.rst), gave SIGNOFF PASS with 27
+checks passed and seven not applicable (lock, frozen, antenna, rebuilt,
+levels, faults, record). The block is still not fully signed
 off, because one of the project's own checks misses: the starting
 utilization reads 50.05% against 50% on the outline that the limits fix. It
 stands in `signoff/pending`, with the three attempts in
