@@ -183,4 +183,53 @@ set primary [lindex $vt_flavors 0]
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_$primary/L] 0]
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_$primary/H] 0]
 
+# but one for eight write mask pins
+# The macros' write masks are tied high, 64 pins in a row at 0.096 um on
+# each macro's pin edge. One tie cell per pin put 512 tie cells in front of
+# the pin edges, where the macro inputs' hold buffers also have to go. Eight
+# neighbouring mask pins share the tie cell of the first of them.
+set tie_high_master [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_$primary]
+set mask_pins_per_tie 8
+set ties_removed 0
+foreach entry $macros {
+  set inst [lindex $entry 1]
+  set mask {}
+  foreach iterm [$inst getITerms] {
+    if {![string match wmask_in* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set tie ""
+    if {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [[$other getInst] getMaster] eq $tie_high_master} {
+          set tie [$other getInst]
+        }
+      }
+    }
+    if {$tie eq ""} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not on a tie cell of its own"
+    }
+    set box [[lindex [[$iterm getMTerm] getMPins] 0] getBBox]
+    lappend mask [list [$box yMin] $iterm $tie]
+  }
+  if {[llength $mask] != 64} {
+    error "[$inst getName]: [llength $mask] write mask pins tied high, expected 64"
+  }
+  set mask [lsort -integer -index 0 $mask]
+  for {set first 0} {$first < 64} {incr first $mask_pins_per_tie} {
+    set shared [[[lindex $mask $first 2] findITerm H] getNet]
+    foreach pin [lrange $mask [expr {$first + 1}] [expr {$first + $mask_pins_per_tie - 1}]] {
+      lassign $pin y iterm tie
+      set net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $shared
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+      incr ties_removed
+    }
+  }
+}
+puts "floorplan: write mask tie cells shared, $ties_removed removed"
+
 write_db $build/2_1_floorplan.odb
