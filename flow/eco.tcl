@@ -132,6 +132,68 @@ foreach inst [$block getInsts] {
 }
 connect_supplies
 
+# A pin left without an access point stops the router (DRT-1231), also on
+# nets that the repair did not touch. Their wires are taken up as well, and
+# the route is tried again.
+proc route_with_access_retry {} {
+  global build reports block
+  set attempts 6
+  for {set attempt 0} {$attempt < $attempts} {incr attempt} {
+    global_route -start_incremental
+    global_route -end_incremental
+    if {![catch {detailed_route -output_drc $reports/6_1_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+      return
+    }
+    # the router names the pin only in its log
+    set log $build/logs/6_1_eco.log
+    if {$message ne "DRT-1231" || ![file exists $log] ||
+        ![regexp {Pin (\S+)/(\S+) does not have access point} [lindex [split [exec grep "DRT-1231" $log] "\n"] end] -> name pin]} {
+      error $message
+    }
+    set inst [$block findInst [string map {\\ {}} $name]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $name]
+    }
+    puts "no access point at $name/$pin, its nets rerouted"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  error "detailed route found no access point in $attempts attempts"
+}
+
+# signal nets that the router's markers name
+# Names are split on white space, not as Tcl lists, which would drop the
+# backslashes of escaped names. A marker on a supply net names its signal
+# neighbour, which is taken up alone.
+proc marker_nets {report_file} {
+  set nets {}
+  if {![file exists $report_file]} {
+    return $nets
+  }
+  set report [open $report_file]
+  set text [read $report]
+  close $report
+  foreach {- srcs} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source [regexp -all -inline {\S+} $srcs] {
+      if {![regexp {^net:(.+)$} $source -> name]} {
+        continue
+      }
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        error "router marker names net $name, which is not in the block"
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 # timing repair on extracted parasitics
 # Hold is repaired at TT as well, where the first routed run missed by 1 ps.
 # A round repairs, places the new and resized cells, and routes again the
@@ -203,38 +265,27 @@ foreach net $rerouted {
   }
 }
 global_route -end_incremental -congestion_report_file $reports/6_1_eco_congestion.rpt
-# A pin left without an access point stops the router (DRT-1231), also on
-# nets that the repair did not touch. Their wires are taken up as well, and
-# the route is tried again.
 file delete -force $reports/6_1_eco_drc.rpt
 set_thread_count $route_threads
-set attempts 6
-for {set attempt 0} {$attempt < $attempts} {incr attempt} {
-  global_route -start_incremental
-  global_route -end_incremental
-  if {![catch {detailed_route -output_drc $reports/6_1_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+route_with_access_retry
+# markers that the router's own iterations leave
+# In the ECO of route-3 the router kept 34 markers through its last 60
+# iterations, each of which took under a second: shorts and end-of-line
+# spacing between the nets of new buffers and routed neighbours, most on M2
+# beside the west core edge. The wires of every net that a marker names are
+# taken up and routed again, up to three times.
+for {set retry 0} {$retry < 3} {incr retry} {
+  set named [marker_nets $reports/6_1_eco_drc.rpt]
+  if {![llength $named]} {
     break
   }
-  # the router names the pin only in its log
-  set log $build/logs/6_1_eco.log
-  if {$message ne "DRT-1231" || ![file exists $log] ||
-      ![regexp {Pin (\S+)/(\S+) does not have access point} [lindex [split [exec grep "DRT-1231" $log] "\n"] end] -> name pin]} {
-    error $message
-  }
-  set inst [$block findInst [string map {\\ {}} $name]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst $name]
-  }
-  puts "no access point at $name/$pin, its nets rerouted"
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+  puts "router markers left on [llength $named] nets, their wires taken up"
+  foreach net $named {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-}
-if {$attempt == $attempts} {
-  error "detailed route found no access point in $attempts attempts"
+  route_with_access_retry
 }
 set_thread_count $threads
 log_time
