@@ -132,68 +132,6 @@ foreach inst [$block getInsts] {
 }
 connect_supplies
 
-# A pin left without an access point stops the router (DRT-1231), also on
-# nets that the repair did not touch. Their wires are taken up as well, and
-# the route is tried again.
-proc route_with_access_retry {} {
-  global build reports block
-  set attempts 6
-  for {set attempt 0} {$attempt < $attempts} {incr attempt} {
-    global_route -start_incremental
-    global_route -end_incremental
-    if {![catch {detailed_route -output_drc $reports/6_1_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-      return
-    }
-    # the router names the pin only in its log
-    set log $build/logs/6_1_eco.log
-    if {$message ne "DRT-1231" || ![file exists $log] ||
-        ![regexp {Pin (\S+)/(\S+) does not have access point} [lindex [split [exec grep "DRT-1231" $log] "\n"] end] -> name pin]} {
-      error $message
-    }
-    set inst [$block findInst [string map {\\ {}} $name]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst $name]
-    }
-    puts "no access point at $name/$pin, its nets rerouted"
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  error "detailed route found no access point in $attempts attempts"
-}
-
-# signal nets that the router's markers name
-# Names are split on white space, not as Tcl lists, which would drop the
-# backslashes of escaped names. A marker on a supply net names its signal
-# neighbour, which is taken up alone.
-proc marker_nets {report_file} {
-  set nets {}
-  if {![file exists $report_file]} {
-    return $nets
-  }
-  set report [open $report_file]
-  set text [read $report]
-  close $report
-  foreach {- srcs} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-    foreach source [regexp -all -inline {\S+} $srcs] {
-      if {![regexp {^net:(.+)$} $source -> name]} {
-        continue
-      }
-      set net [[ord::get_db_block] findNet $name]
-      if {$net eq "NULL"} {
-        error "router marker names net $name, which is not in the block"
-      }
-      if {[$net getSigType] ni {POWER GROUND}} {
-        lappend nets $net
-      }
-    }
-  }
-  return [lsort -unique $nets]
-}
-
 # timing repair on extracted parasitics
 # Hold is repaired at TT as well, where the first routed run missed by 1 ps.
 # A round repairs, places the new and resized cells, and routes again the
@@ -265,27 +203,38 @@ foreach net $rerouted {
   }
 }
 global_route -end_incremental -congestion_report_file $reports/6_1_eco_congestion.rpt
+# A pin left without an access point stops the router (DRT-1231), also on
+# nets that the repair did not touch. Their wires are taken up as well, and
+# the route is tried again.
 file delete -force $reports/6_1_eco_drc.rpt
 set_thread_count $route_threads
-route_with_access_retry
-# markers that the router's own iterations leave
-# In the ECO of route-3 the router kept 34 markers through its last 60
-# iterations, each of which took under a second: shorts and end-of-line
-# spacing between the nets of new buffers and routed neighbours, most on M2
-# beside the west core edge. The wires of every net that a marker names are
-# taken up and routed again, up to three times.
-for {set retry 0} {$retry < 3} {incr retry} {
-  set named [marker_nets $reports/6_1_eco_drc.rpt]
-  if {![llength $named]} {
+set attempts 6
+for {set attempt 0} {$attempt < $attempts} {incr attempt} {
+  global_route -start_incremental
+  global_route -end_incremental
+  if {![catch {detailed_route -output_drc $reports/6_1_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
     break
   }
-  puts "router markers left on [llength $named] nets, their wires taken up"
-  foreach net $named {
-    if {[$net getWire] ne "NULL"} {
+  # the router names the pin only in its log
+  set log $build/logs/6_1_eco.log
+  if {$message ne "DRT-1231" || ![file exists $log] ||
+      ![regexp {Pin (\S+)/(\S+) does not have access point} [lindex [split [exec grep "DRT-1231" $log] "\n"] end] -> name pin]} {
+    error $message
+  }
+  set inst [$block findInst [string map {\\ {}} $name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $name]
+  }
+  puts "no access point at $name/$pin, its nets rerouted"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  route_with_access_retry
+}
+if {$attempt == $attempts} {
+  error "detailed route found no access point in $attempts attempts"
 }
 set_thread_count $threads
 log_time
@@ -305,53 +254,18 @@ puts "second round: [repair_round {}] nets rerouted"
 set_thread_count $threads
 log_time
 
-set violations 0
-if {[file exists $reports/6_1_eco_drc.rpt]} {
-  set report [open $reports/6_1_eco_drc.rpt]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr violations
-    }
-  }
-  close $report
+# The rest of the stage runs in a session of its own
+# In the ECO of route-3 the router kept 34 markers through its last 60
+# iterations, each under a second. Taking up the wires of the nets that they
+# named and routing again in the same session left the same 34; in a fresh
+# session from the written database, the same reroute left none. The routed
+# database is written here, and flow/eco_finish.tcl reroutes what the
+# markers name, fills, and writes the stage's database and views.
+write_db $build/6_1_eco_routed.odb
+set finish_log $build/logs/6_1_eco_finish.log
+if {[catch {exec openroad -exit -no_init flow/eco_finish.tcl > $finish_log 2>@1} message]} {
+  puts [exec tail -20 $finish_log]
+  error "flow/eco_finish.tcl failed: $message"
 }
-puts "eco detailed route violations $violations"
-
-# fill, views of the patched block
-set primary [lindex $vt_flavors 0]
-set fillers {}
-foreach flavor $vt_flavors {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${name}_ASAP7_75t_$flavor
-  }
-}
-filler_placement $fillers
-check_placement -verbose
-connect_supplies
-check_supplies
-write_db $build/6_1_eco.odb
-write_def $build/6_1_eco.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $build/6_1_eco.v
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_1_eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/6_1_eco.spef
-}
-report_clock_slack $reports/6_1_eco_slack.txt
-report_worst_paths $reports/6_1_eco_worst_units.txt
-foreach corner $corners {
-  report_checks -path_delay min -corner $corner -group_path_count 10 -format end \
-    -digits 1 > $reports/6_1_eco_hold_$corner.txt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_1_eco_electrical.txt
-report_design_area
+puts [exec grep -E "^(router markers|eco detailed route violations|elapsed)" $finish_log]
 log_time

@@ -1,0 +1,113 @@
+# ECO stage, second part, in a fresh session on the ECO's routed database
+# flow/eco.tcl writes 6_1_eco_routed.odb and runs this file. The nets that
+# the router's remaining markers name are routed again once, and the stage's
+# database, DEF, netlist and SPEF are written with their reports.
+set corners {SS TT FF}
+set clock_tree_built 1
+source flow/common.tcl
+load_stage 6_1_eco_routed
+set block [ord::get_db_block]
+set reports $build/reports
+set_routing_layers -signal M2-M7 -clock M5-M6
+
+proc marker_count {report_file} {
+  set count 0
+  if {[file exists $report_file]} {
+    set report [open $report_file]
+    foreach line [split [read $report] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+    }
+    close $report
+  }
+  return $count
+}
+
+# signal nets that the router's markers name
+# Names are split on white space, not as Tcl lists, which would drop the
+# backslashes of escaped names. A marker beside a supply strap names the
+# signal net alone.
+proc marker_nets {report_file} {
+  set nets {}
+  if {![file exists $report_file]} {
+    return $nets
+  }
+  set report [open $report_file]
+  set text [read $report]
+  close $report
+  foreach {- srcs} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source [regexp -all -inline {\S+} $srcs] {
+      if {![regexp {^net:(.+)$} $source -> name]} {
+        continue
+      }
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        error "router marker names net $name, which is not in the block"
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# the markers' nets routed again
+# The global router's guides stay in the database, and the detailed router
+# routes each net without a wire along them.
+set drc $reports/6_1_eco_drc.rpt
+set named [marker_nets $drc]
+if {[llength $named]} {
+  puts "router markers [marker_count $drc] on [llength $named] nets, their wires taken up"
+  file copy -force $drc $reports/6_1_eco_drc_before_reroute.rpt
+  foreach net $named {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_thread_count $route_threads
+  detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
+  set_thread_count $threads
+  log_time
+}
+puts "eco detailed route violations [marker_count $drc]"
+
+# fill, views of the patched block
+set primary [lindex $vt_flavors 0]
+set fillers {}
+foreach flavor $vt_flavors {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+connect_supplies
+check_supplies
+write_db $build/6_1_eco.odb
+write_def $build/6_1_eco.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build/6_1_eco.v
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_1_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/6_1_eco.spef
+}
+report_clock_slack $reports/6_1_eco_slack.txt
+report_worst_paths $reports/6_1_eco_worst_units.txt
+foreach corner $corners {
+  report_checks -path_delay min -corner $corner -group_path_count 10 -format end \
+    -digits 1 > $reports/6_1_eco_hold_$corner.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_1_eco_electrical.txt
+report_design_area
+log_time
