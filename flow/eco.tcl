@@ -254,53 +254,18 @@ puts "second round: [repair_round {}] nets rerouted"
 set_thread_count $threads
 log_time
 
-set violations 0
-if {[file exists $reports/6_1_eco_drc.rpt]} {
-  set report [open $reports/6_1_eco_drc.rpt]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr violations
-    }
-  }
-  close $report
+# The rest of the stage runs in a session of its own
+# In the ECO of route-3 the router kept 34 markers through its last 60
+# iterations, each under a second. Taking up the wires of the nets that they
+# named and routing again in the same session left the same 34; in a fresh
+# session from the written database, the same reroute left none. The routed
+# database is written here, and flow/eco_finish.tcl reroutes what the
+# markers name, fills, and writes the stage's database and views.
+write_db $build/6_1_eco_routed.odb
+set finish_log $build/logs/6_1_eco_finish.log
+if {[catch {exec openroad -exit -no_init flow/eco_finish.tcl > $finish_log 2>@1} message]} {
+  puts [exec tail -20 $finish_log]
+  error "flow/eco_finish.tcl failed: $message"
 }
-puts "eco detailed route violations $violations"
-
-# fill, views of the patched block
-set primary [lindex $vt_flavors 0]
-set fillers {}
-foreach flavor $vt_flavors {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${name}_ASAP7_75t_$flavor
-  }
-}
-filler_placement $fillers
-check_placement -verbose
-connect_supplies
-check_supplies
-write_db $build/6_1_eco.odb
-write_def $build/6_1_eco.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $build/6_1_eco.v
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_1_eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/6_1_eco.spef
-}
-report_clock_slack $reports/6_1_eco_slack.txt
-report_worst_paths $reports/6_1_eco_worst_units.txt
-foreach corner $corners {
-  report_checks -path_delay min -corner $corner -group_path_count 10 -format end \
-    -digits 1 > $reports/6_1_eco_hold_$corner.txt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_1_eco_electrical.txt
-report_design_area
+puts [exec grep -E "^(router markers|eco detailed route violations|elapsed)" $finish_log]
 log_time
