@@ -141,7 +141,7 @@ macros rest on their typical-only model and are estimates.
      - 0 router, 0 deck, 0 opens
      - 74,947 cells, 10,769 um2 of cells, 57.9%
    * - ``route-3``
-     - c2b9da0, flow 5d5071a (not merged)
+     - c2b9da0, flow 5d5071a (merged in fca428f)
      - final stage, write-mask ties shared
      - met
      - 0
@@ -150,7 +150,7 @@ macros rest on their typical-only model and are estimates.
      - 0 router
      - see :doc:`third_route`
    * - ``eco-6``
-     - c2b9da0, flow 5d5071a (not merged)
+     - c2b9da0, flow 5d5071a
      - two-round ECO on ``route-3``, not taken
      - met
      - 0
@@ -158,9 +158,56 @@ macros rest on their typical-only model and are estimates.
      -
      - 34 router
      - see :doc:`third_route`
+   * - ``eco-7``
+     - c2b9da0, flow 901db24
+     - ECO on ``route-3``, stopped in its first round
+     -
+     -
+     -
+     -
+     - 34 router after an in-session reroute
+     - see :doc:`third_route`
+   * - ``reroute-a``
+     - c2b9da0
+     - scratch reroute of ``eco-6``'s 36 marker nets
+     -
+     -
+     -
+     -
+     - 0 router
+     - see :doc:`third_route`
+   * - ``reroute-b``
+     - c2b9da0, flow ea935dd
+     - ``flow/eco_finish.tcl`` on ``reroute-a``'s database, sign-off run
+     - +13.2
+     - 0
+     - +5.0
+     -
+     - 0 router
+     - see :doc:`third_route`
+   * - ``eco-8``
+     - c2b9da0, flow ea935dd
+     - two-round ECO on ``route-3``, finished in a fresh session
+     - met
+     - 0
+     - met
+     -
+     - 0 router
+     - see :doc:`third_route`
+   * - ``release-1.2``
+     - c2b9da0, daafec7
+     - whole sign-off run of ``eco-8``
+     - +13.2 (coupled +5.7)
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0 router, 0 deck, 0 opens
+     - 74,670 cells, 10,766 um2 of cells, 57.9%
 
 The records are :doc:`first_synthesis` (``synth-r16`` and ``synth-r8``),
 :doc:`first_placement` (``place-1`` and ``place-2``), :doc:`clock_trees`
 (``cts-a`` to ``cts-c``), :doc:`first_route` and :doc:`first_signoff`
-(``route-1``), :doc:`second_route` (``route-2`` and its ECO runs), :doc:`release_1_0`, and :doc:`third_route` (``eco-5``, ``route-3``, ``eco-6``). Timing from ``route-1`` on is on extracted parasitics with
-propagated clocks.
+(``route-1``), :doc:`second_route` (``route-2`` and its ECO runs), :doc:`release_1_0`, :doc:`third_route` (``eco-5``, ``route-3``,
+``eco-6`` to ``eco-8``, ``reroute-a`` and ``reroute-b``), :doc:`release_1_1`
+and :doc:`release_1_2`. Timing from ``route-1`` on is on extracted
+parasitics with propagated clocks.

@@ -1,7 +1,7 @@
 ECO runs after release 1.0, and the write-mask ties
 ===================================================
 
-Two runs follow ``release-1.0``:
+These runs follow ``release-1.0``:
 
 - ``eco-5``: the ECO stage of commit 8daed32 on the routed database of
   ``route-2``, and a whole sign-off run of its result from the working tree
@@ -9,7 +9,11 @@ Two runs follow ``release-1.0``:
   ``make coupling`` and ``tests/layout/run.sh``).
 - ``route-3`` and its ECO ``eco-6``: the flow from synthesis with a
   floorplan that gives eight write-mask pins one tie cell (commit 5d5071a,
-  on the branch write-mask-ties, not merged).
+  then on the branch write-mask-ties).
+- ``eco-7``, stopped, ``reroute-a`` and ``reroute-b``, each on
+  ``route-3``'s databases: the router markers that ``eco-6`` left.
+- ``eco-8``: the ECO stage of ea935dd on ``route-3``, merged into main
+  (fca428f), whose database is that of ``release-1.2``.
 
 eco-5: every net routed, coupled setup met
 ------------------------------------------
@@ -122,8 +126,73 @@ DRT-1231 loop handled. It ended with 34 router violations::
         17 Short, 9 Lef58EolKeepOut, 4 Metal Spacing, 2 Lef58SpacingEndOfLine,
          1 Lef58CutSpacingTable, 1 Cut Short
 
-There was no time left in the session for another ECO round on it, so
-``eco-5`` was taken for the release, and the starting utilization stays open
-at 50.05%. The tie sharing itself is sound on the evidence of ``route-3``
-up to the final stage; the violations came in the ECO's reroute, not
-traced further.
+There was no time left in that session for another ECO round on it, so
+``eco-5`` was taken for ``release-1.1``, and the starting utilization stayed
+open at 50.05%.
+
+The markers of eco-6
+--------------------
+
+The router's log shows where the 34 markers came from. The first round's
+route stopped at a pin without an access point
+(``u_snapshot.window_stage[1][17]_reg/SE``); the stage took up that cell's
+nets and called the router again in the same session. That second call
+began with 23,208 markers, came down to 34 in its 12th iteration, and kept
+34 to its 64th, each later iteration taking under a second::
+
+   [INFO DRT-0199]   Number of violations = 23208.
+   [INFO DRT-0199]   Number of violations = 3154.
+   ...
+   [INFO DRT-0199]   Number of violations = 34.
+   [INFO DRT-0267] cpu time = 00:00:00, elapsed time = 00:00:00, ...
+
+The second round kept the same 34. They name 36 signal nets (and VDD once,
+beside an M6 strap). Of the 34 markers, 21 lie within 16 um of the west
+core edge on M2 and M3, most between the net of a buffer that the ECO added
+(net16387 to net16810) and a routed neighbour; five are at one spot on M3 near the middle, four at one spot on
+M2 by the south edge, and four on M5, M6 and V4 at x = 104 to 114 um.
+
+- ``eco-7`` (901db24): after each route, the wires of every net that a
+  marker names are taken up and the router is called again, in the same
+  session. Its first such call went from 86 markers to 34 in one iteration
+  and then kept 34, each iteration again under a second. The run was
+  stopped in its first round.
+- ``reroute-a``: a scratch session that read ``eco-6``'s database, took up
+  the wires of the same 36 nets and called the router once. 44 markers after
+  the first iteration, 0 after the second (14 minutes).
+- ``reroute-b``: ``flow/eco_finish.tcl`` of ea935dd on ``reroute-a``'s
+  database, in a build folder of its own, with ``eco-7``'s marker report,
+  so that the same 36 nets were taken up once more: 51 markers, then 0;
+  fill, extraction and reports followed. A sign-off run on
+  that database (``-D build=``) passed every check but three, which failed
+  only on rows of the branch's pending list that main had already removed
+  (the ``opens`` rows of ``release-1.0``): setup +13.2 ps, hold +5.0 ps.
+
+The markers came from router calls after the first in a session: the call
+after the DRT-1231 stop, and ``eco-7``'s further calls. A fresh session
+cleared them. ``eco-5``'s second round, also a later call in its session,
+routed clean, so such a call does not always leave markers; the cause
+inside the router was not traced.
+From ea935dd, ``flow/eco.tcl`` writes its routed database after the second
+round and runs ``flow/eco_finish.tcl`` in a session of its own: that file
+takes up the wires of the nets that the remaining markers name, routes once,
+fills, and writes the stage's database, DEF, netlist, SPEF and reports.
+
+eco-8
+-----
+
+The ECO stage of ea935dd on ``route-3``, 98 minutes (``make eco``, in the
+build folder of ``route-3``). Its two rounds are those of ``eco-6``, step
+for step: 7 setup endpoints, 66 and 382 hold buffers in the first round,
+the same pin without an access point, 140 hold buffers in the second, and
+the same 34 markers after it. The session of ``flow/eco_finish.tcl`` then
+took up the wires of their 36 nets and routed once (20 minutes)::
+
+   router markers 34 on 36 nets, their wires taken up
+   [INFO DRT-0199]   Number of violations = 51.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco detailed route violations 0
+
+Setup and hold are met on the stage's own extraction at every corner, with
+no slew, capacitance or fanout violation. Its database is the one signed
+off in ``release-1.2`` (record :doc:`release_1_2`).
