@@ -99,16 +99,17 @@ build folder), each for a reason of its own:
        cell of its own, in front of the macro pin edges where the macro
        inputs' hold buffers go
      - 49.96% (512 tie cells become 64), from the cell areas of the
-       floorplan database; the check itself was not run on it
-     - tried in run ``route-3``, not taken: its ECO left 34 router
-       violations
+       floorplan database; the check read 49.96% in ``release-1.2``
+     - taken: ``route-3``, whose ECO ``eco-8`` is the database of
+       ``release-1.2``; its first ECO, ``eco-6``, had left 34 router
+       violations (below)
 
 The floorplan's own count (``floorplan: ... starting utilization``) is
 taken before the tie cells are split, so it reads 49.9% for the netlist of
 ``eco-5``; the check counts the floorplan database, tie cells included.
 
-route-3 and eco-6: not taken
-----------------------------
+route-3 and eco-6
+-----------------
 
 The flow from synthesis with the shared write-mask ties, in a build folder
 of its own, placed, routed and reached the ECO stage like ``route-2``: no

@@ -11,54 +11,53 @@ project's own Yosys and OpenROAD flow driven by make.
 
 ![routed layout: registers coloured by unit, logic grey, macros black](runs/route.png)
 
-The sign-off command passes on the block: run `release-1.1`, a `make signoff`
-from a clean checkout of commit d4dbf5b (tag `v1.1`), record
-[runs/release_1_1.rst](runs/release_1_1.rst), gave SIGNOFF PASS with 27
-checks passed and seven not applicable (lock, frozen, antenna, rebuilt,
-levels, faults, record). The block is still not fully signed
-off, because one of the project's own checks misses: the starting
-utilization reads 50.05% against 50% on the outline that the limits fix. It
-stands in `signoff/pending`, with the three attempts in
-[runs/third_route.rst](runs/third_route.rst). Every other own check passes,
-setup with every reserved M7 track wired included (+5.3 ps). The database is
-that of run `eco-5`, the ECO stage of `flow/eco.tcl` on the routed database
-of `route-2`. RTL freeze is declared at commit c2b9da0.
+The block is signed off: run `release-1.2`, the sign-off of the database of
+run `eco-8` (the ECO stage of `flow/eco.tcl` on the routed database of
+`route-3`), gave SIGNOFF PASS with 27 checks passed and seven not applicable
+(lock, frozen, antenna, rebuilt, levels, faults, record), and every one of
+the project's own checks passes, setup with every reserved M7 track wired
+included (+5.7 ps) and the starting utilization (49.96% against 50%). Its
+figures were recorded by `signoff run --record` from a clean checkout of
+commit daafec7, and `make signoff SIGNOFF_FLAGS=--release` ran from a clean
+checkout of commit 0445753; the record is
+[runs/release_1_2.rst](runs/release_1_2.rst). RTL freeze is declared at
+commit c2b9da0.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| setup, both modes, SS 0.63 V 100 C, 5% OCV | met | +9.2 ps in `func` at SS (TT +156 ps, FF +221 ps); `shift` +6.6 ns | `release-1.1`, sign-off |
-| hold, both modes, SS, TT and FF | met | +3.4 ps at FF, +10.1 ps at TT, +19.4 ps at SS, both modes | `release-1.1`, sign-off |
-| setup with every reserved M7 track wired, coupling doubled | met | +5.3 ps | `release-1.1`, `make coupling` |
-| per-lane capture clock spread | at most 20 ps | 2.9 to 3.6 ps | `release-1.1`, own check |
-| per-lane insertion from the pin | at most 150 ps | 114.5 to 131.6 ps | `release-1.1`, own check |
-| lane port skew | at most 60 ps | 16.0 to 21.6 ps | `release-1.1`, sign-off |
-| core_clk skew | at most 80 ps | 60.6 ps over all 8,375 sinks | `release-1.1`, own check |
-| core_clk insertion | at most 350 ps | 309.0 ps | `release-1.1`, own check |
-| clock slew | at most 60 ps at TT | 32.6 ps | `release-1.1`, sign-off |
-| slew | at most 320 ps | 314.8 ps at SS, no pin over | `release-1.1`, sign-off |
-| SLVT share | at most 28% of cells | 6.2% | `release-1.1`, own check |
-| outline | rectangle 1.25:1, long side west, at most 22,644 um2 | die 134.592 x 168.240 um, 1.2500 | `release-1.1`, own check and sign-off |
-| starting utilization | 50% | 50.05% at floorplan (miss), 57.9% routed | `release-1.1`, own check and sign-off |
-| pins | west lanes and tap port, north ring, south clock, reset, scan | as specified | `release-1.1`, own check |
-| routing layers | M1 to M7 signals, M8 and M9 supplies | met; 2.6 mm of M7 wire; 0 open nets | `release-1.1`, sign-off |
-| reserved M7 tracks | no block shape on every third track | none in the routed database or in the abstract, placed and mirrored | `release-1.1`, own check |
-| DRC | no class beyond a stock block's | 0 markers judged, 0 router violations | `release-1.1`, sign-off |
-| static IR drop | 3% per rail, 2.0 mW per SRAM | VDD 0.83%, VSS 1.18%, with the Liberty's 7.9 mW per macro (estimate) | `release-1.1`, sign-off |
-| power | | 101.1 mW on the sustained workload at TT, 62.9 mW of it in the macros (estimate) | `release-1.1`, sign-off |
-| RTL comparison | every register and macro input | 7 of 7 items; 16 of 33,609 points on random runs | `release-1.1`, sign-off |
-| throughput | at least 15.8 lag updates per cycle | 15.977 | `release-1.1`, bench `workload` |
-| size | about 50,000 cells, at most 100,000 | 66,290 cells synthesized, 74,947 placed | `release-1.1`, sign-off |
-| coverage | 90% of lines and branches | 99.2% lines, 98.7% branches | `release-1.1`, sign-off |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `release-1.1`, sign-off |
+| setup, both modes, SS 0.63 V 100 C, 5% OCV | met | +13.2 ps in `func` at SS (TT +166 ps, FF +231 ps); `shift` +6.6 ns | `release-1.2`, sign-off |
+| hold, both modes, SS, TT and FF | met | +5.0 ps at FF, +8.1 ps at TT, +14.5 ps at SS, both modes | `release-1.2`, sign-off |
+| setup with every reserved M7 track wired, coupling doubled | met | +5.7 ps | `release-1.2`, `make coupling` |
+| per-lane capture clock spread | at most 20 ps | 3.2 to 12.2 ps | `release-1.2`, own check |
+| per-lane insertion from the pin | at most 150 ps | 115.5 to 127.6 ps | `release-1.2`, own check |
+| lane port skew | at most 60 ps | 18.0 to 24.5 ps at SS | `release-1.2`, sign-off |
+| core_clk skew | at most 80 ps | 54.1 ps over all 8,375 sinks | `release-1.2`, own check |
+| core_clk insertion | at most 350 ps | 308.5 ps | `release-1.2`, own check |
+| clock slew | at most 60 ps at TT | 29.3 ps | `release-1.2`, sign-off |
+| slew | at most 320 ps | 261.9 ps at SS, no pin over | `release-1.2`, sign-off |
+| SLVT share | at most 28% of cells | 6.2% | `release-1.2`, own check |
+| outline | rectangle 1.25:1, long side west, at most 22,644 um2 | die 134.592 x 168.240 um, 1.2500 | `release-1.2`, own check and sign-off |
+| starting utilization | 50% | 49.96% at floorplan, 57.9% routed | `release-1.2`, own check and sign-off |
+| pins | west lanes and tap port, north ring, south clock, reset, scan | as specified | `release-1.2`, own check |
+| routing layers | M1 to M7 signals, M8 and M9 supplies | met; 3.0 mm of M7 wire; 0 open nets | `release-1.2`, sign-off |
+| reserved M7 tracks | no block shape on every third track | none in the routed database or in the abstract, placed and mirrored | `release-1.2`, own check |
+| DRC | no class beyond a stock block's | 0 markers judged, 0 router violations | `release-1.2`, sign-off |
+| static IR drop | 3% per rail, 2.0 mW per SRAM | VDD 0.79%, VSS 1.04%, with the Liberty's 7.9 mW per macro (estimate) | `release-1.2`, sign-off |
+| power | | 101.2 mW on the sustained workload at TT, 62.9 mW of it in the macros (estimate) | `release-1.2`, sign-off |
+| RTL comparison | every register and macro input | 7 of 7 items; 16 of 33,609 points on random runs | `release-1.2`, sign-off |
+| throughput | at least 15.8 lag updates per cycle | 15.977 | `release-1.2`, bench `workload` |
+| size | about 50,000 cells, at most 100,000 | 66,290 cells synthesized, 74,670 placed | `release-1.2`, sign-off |
+| coverage | 90% of lines and branches | 99.2% lines, 98.7% branches | `release-1.2`, sign-off |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `release-1.2`, sign-off |
 
 The run names are those of `runs/runs.rst`. Timing that involves the macros
 rests on their typical-only Liberty model and is an estimate. The block is
 flat, so flat timing across a hierarchy does not apply to it. The testbench's
 reflective channel places all four groups (run `reflections`, lines 1575 to
 1627 of the testbench) at RTL and on the final netlist (`gatesim` 20 of 20)
-in `release-1.1`; see doc/verification.rst.
+in `release-1.2`; see doc/verification.rst.
 
 ## Building and testing
 
@@ -71,7 +70,7 @@ needs for its sign-off checks.
 |---|---|
 | `bash .ci/run` | the test command of CI: lock, design, bench, coverage and mutant checks beside the flow through placement, the floorplan check and its damaged-input run, and `signoff run --early` on the placed database |
 | `make` | the flow to GDS and the hand-off views under `build/reflection_profiler/`; the ECO stage's database (`6_1_eco`) is the one signed off and handed off |
-| `make place`, `make cts`, `make route`, `make final`, `make eco` | the flow up to a stage; each stage writes its database, and the ECO stage repairs slew, setup and hold on the routed one and routes only the nets it touched |
+| `make place`, `make cts`, `make route`, `make final`, `make eco` | the flow up to a stage; each stage writes its database, and the ECO stage repairs slew, setup and hold on the routed one and routes only the nets it touched, then, in a session of its own (`flow/eco_finish.tcl`), routes again the nets that the router's remaining markers name |
 | `make views` | GDS, LEF abstract, Liberty at SS, TT and FF (one session each, from constraints without port drivers), netlist, SPEF and the SDC of each mode, from the ECO stage's database, in `build/reflection_profiler/views/` |
 | `make integration-tables RUN=name` | the clock, port and scan tables of `doc/integration.rst` from the views and the own clock checks |
 | `make coupling` | setup at SS with a wire on every reserved M7 track and its coupling doubled |
@@ -108,11 +107,6 @@ its commit message. Coverage runs in CI.
 
 ## Open items
 
-- The starting utilization is 50.05% against 50% on the fixed outline
-  (own check). Three floorplan changes were tried (runs/third_route.rst);
-  the one that reached 49.96%, eight write-mask pins to a tie cell, routed
-  clean in `route-3` but its ECO left 34 router violations, and it was not
-  merged.
 - Three mutants survive; doc/verification.rst gives the argument for each.
   The reset tests that the testbench does not cover are listed there too.
 - A ring packet cut short after its hop count escapes the CRC-8 check once
