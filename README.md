@@ -19,7 +19,7 @@ the project's own checks passes, setup with every reserved M7 track wired
 included (+5.7 ps) and the starting utilization (49.96% against 50%). Its
 figures were recorded by `signoff run --record` from a clean checkout of
 commit daafec7, and `make signoff SIGNOFF_FLAGS=--release` ran from a clean
-checkout of commit 0445753; the record is
+checkout of commit 0445753 (tag `v1.2`); the record is
 [runs/release_1_2.rst](runs/release_1_2.rst). RTL freeze is declared at
 commit c2b9da0.
 
@@ -107,6 +107,12 @@ its commit message. Coverage runs in CI.
 
 ## Open items
 
+- `flow/eco_finish.tcl` repeats about 30 lines of `flow/final.tcl` (fill,
+  database, DEF, netlist and SPEF writing) and 7 lines of report calls of
+  `flow/grt.tcl`; the same lines stood in `flow/eco.tcl` before they moved.
+  Sharing them means editing stage inputs whose change reruns the final and
+  ECO stages (about two hours), so it waits for the next change to those
+  stages.
 - Three mutants survive; doc/verification.rst gives the argument for each.
   The reset tests that the testbench does not cover are listed there too.
 - A ring packet cut short after its hop count escapes the CRC-8 check once
