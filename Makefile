@@ -65,9 +65,9 @@ $(BUILD)/5_1_grt.stamp: $(BUILD)/4_cts.stamp flow/grt.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/5_2_route.stamp: $(BUILD)/5_1_grt.stamp flow/route.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
-$(BUILD)/6_final.stamp: $(BUILD)/5_2_route.stamp flow/final.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/6_final.stamp: $(BUILD)/5_2_route.stamp flow/final.tcl flow/outputs.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
-$(BUILD)/6_1_eco.stamp: $(BUILD)/6_final.stamp flow/eco.tcl flow/eco_finish.tcl flow/extract.tcl flow/coupled_spef.tcl flow/coupling_spef.py $(FLOW_COMMON) FORCE
+$(BUILD)/6_1_eco.stamp: $(BUILD)/6_final.stamp flow/eco.tcl flow/eco_finish.tcl flow/outputs.tcl flow/extract.tcl flow/coupled_spef.tcl flow/coupling_spef.py $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/6_gds.stamp: $(BUILD)/6_final.stamp flow/gds.py FORCE
 	$(stamp)

@@ -5,6 +5,7 @@
 set corners {SS TT FF}
 set clock_tree_built 1
 source flow/common.tcl
+source flow/outputs.tcl
 load_stage 6_1_eco_routed
 set block [ord::get_db_block]
 set reports $build/reports
@@ -73,41 +74,8 @@ if {[llength $named]} {
 }
 puts "eco detailed route violations [marker_count $drc]"
 
-# fill, views of the patched block
-set primary [lindex $vt_flavors 0]
-set fillers {}
-foreach flavor $vt_flavors {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${name}_ASAP7_75t_$flavor
-  }
-}
-filler_placement $fillers
-check_placement -verbose
-connect_supplies
-check_supplies
-write_db $build/6_1_eco.odb
-write_def $build/6_1_eco.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $build/6_1_eco.v
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_1_eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/6_1_eco.spef
-}
-report_clock_slack $reports/6_1_eco_slack.txt
-report_worst_paths $reports/6_1_eco_worst_units.txt
-foreach corner $corners {
-  report_checks -path_delay min -corner $corner -group_path_count 10 -format end \
-    -digits 1 > $reports/6_1_eco_hold_$corner.txt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_1_eco_electrical.txt
+# fill, database and reports of the patched block
+write_stage_outputs 6_1_eco
+report_stage 6_1_eco
 report_design_area
 log_time

@@ -1,77 +1,67 @@
 set corners {SS FF}
 set clock_tree_built 1
 source flow/common.tcl
+source flow/outputs.tcl
 load_stage 5_2_route
 
 set block [ord::get_db_block]
 set reports $build/reports
-set primary [lindex $vt_flavors 0]
-
-# filler and decap cells in every gap, of each flavor, because a gap
-# takes fill of its neighbours' threshold implant
-set fillers {}
-foreach flavor $vt_flavors {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${name}_ASAP7_75t_$flavor
-  }
-}
-filler_placement $fillers
-check_placement -verbose
-connect_supplies
-check_supplies
-log_time
-
-write_db $build/6_final.odb
-write_def $build/6_final.def
-
-# Physical-only cells carry no logic and stay out of the netlist.
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $build/6_final.v
-
-# parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/6_final.spef
-}
-log_time
+write_stage_outputs 6_final
 
 # reports
-report_clock_slack $reports/6_final_slack.txt
+report_stage 6_final
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end \
   -digits 1 > $reports/6_final_worst.txt
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {fanout cap slew} \
   -digits 1 > $reports/6_final_paths.txt
-report_worst_paths $reports/6_final_worst_units.txt
-foreach corner $corners {
-  report_checks -path_delay min -corner $corner -group_path_count 10 -format end \
-    -digits 1 > $reports/6_final_hold_$corner.txt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.txt
 report_clock_skew -setup -digits 1 > $reports/6_final_skew.txt
+
+# power and static drop estimates
+# Every net toggles 0.3 times a cycle of its clock, unpropagated. OpenSTA's
+# default propagates its input rate through the sign-vote and adder trees and
+# sums it there, which put 8.2 mW on 144 um2 at the north edge and a drop of
+# 10%. A rate of 0.3 gives more logic power than the workload in sign-off,
+# over the block and in that spot.
+set_power_activity -global -activity 0.3 -duty 0.5
 report_power -corner SS > $reports/6_final_power.txt
 check_antennas -report_file $reports/6_final_antenna.txt
 
-# flow estimate of the static drop, with the macros' 2.0 mW
-# The platform gives M8 and M9 no resistance, so they get the extraction
-# rules' figures here.
+# Each macro draws its Liberty power and the specification's 2.0 mW on top,
+# as in sign-off. The platform gives M8 and M9 no resistance, so they get the
+# extraction rules' figures here.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power 0.002
+    sta::redirect_string_begin
+    report_power -corner SS -instances [get_cells [$inst getName]]
+    set lines [split [string trim [sta::redirect_string_end]] "\n"]
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[lindex [lindex $lines end] 3] + 0.002}]
   }
 }
 foreach net {VDD VSS} {
-  analyze_power_grid -net $net -corner SS -error_file $reports/6_final_ir_$net.rpt > $reports/6_final_ir_$net.txt
+  set voltages $reports/6_final_ir_$net.csv
+  tee -quiet -file $reports/6_final_ir_$net.txt \
+    [list analyze_power_grid -net $net -corner SS -voltage_file $voltages]
+
+  # the worst node, for the report
+  set file [open $voltages]
+  gets $file
+  set worst {}
+  while {[gets $file line] >= 0} {
+    lassign [split $line ,] inst pin layer x y volts
+    set drop [expr {$net eq "VDD" ? -$volts : $volts}]
+    if {$worst eq "" || $drop > [lindex $worst 0]} {
+      set worst [list $drop $inst $layer $x $y $volts]
+    }
+  }
+  close $file
+  if {$worst eq ""} {
+    error "$voltages holds no node"
+  }
+  set report [open $reports/6_final_ir_$net.txt a]
+  puts $report [format "worst node: %s on %s at (%s, %s) um, %s V" {*}[lrange $worst 1 end]]
+  close $report
 }
 
 set cells 0
