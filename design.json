@@ -86,7 +86,9 @@
       "+test=reset_min",
       "+test=lanes",
       "+test=lanes +seed=2",
-      "+test=ring"
+      "+test=ring",
+      "+test=reset_random",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,7 +15,7 @@ module reflection_profiler_tb;
   localparam int ADAPT_CASES = 4;
   localparam int UPDATES = 1500;
   localparam int FIRST_CANDIDATE = 9;
-  localparam int SCHEDULE = 64;
+  localparam int SCHEDULE = 256;
 
   localparam int READY_NEVER = 0;
   localparam int READY_ALWAYS = 1;
@@ -2216,6 +2216,713 @@ module reflection_profiler_tb;
     end
   endtask
 
+  // resets at a swept cycle of a transfer, and from a random start state
+  bit          full_sweep = 1'b0;
+  int          broken_check = 0;
+  logic        tap_valid_before = 1'b0;
+  longint      tap_fall_cycle = -1;
+  real         tap_fall_time = 0.0;
+  longint      tap_rise_cycle = -1;
+  logic [63:0] tap_rise_data = '0;
+  real         fall_latency = -1.0;
+  bit          ready_after_fall = 1'b0;
+  int          removal_count = 0;
+  int          late_lane = 0;
+  int          reached_offsets [int];
+
+  // the run flips the expected outcome of one check with +broken=N, to show that it can fail
+  function automatic bit broken(int check);
+    return broken_check == check;
+  endfunction
+
+  // the first fall of tap_valid and the first rise after it, once armed by setting both to -1
+  always @(negedge core_clk) begin
+    if (tap_valid_before === 1'b1 && tap_valid === 1'b0 && tap_fall_cycle < 0) begin
+      tap_fall_cycle = core_cycles;
+      tap_fall_time = $realtime - core_period / 2.0;
+    end
+    if (tap_valid_before === 1'b0 && tap_valid === 1'b1 && tap_fall_cycle >= 0 && tap_rise_cycle < 0) begin
+      tap_rise_cycle = core_cycles;
+      tap_rise_data = tap_data;
+    end
+    tap_valid_before = tap_valid;
+  end
+
+  always @(negedge core_clk)
+    if (ready_after_fall && tap_fall_cycle >= 0)
+      ready_mode = READY_ALWAYS;
+
+  // a packet on an idle ring, and the time of the ring edge that samples its header
+  task automatic send_aligned(packet_t packet, output int index, output real header_time);
+    wait (tx_nibbles.size() == 0 && ring_edges >= ring_quiet_until);
+    @(posedge ring_clk);
+    #0.001;
+    ring_send(packet, index);
+    header_time = $realtime - 0.001 + RING_PERIOD;
+  endtask
+
+  // All four lanes are delayed together, so that lane 0 samples a word at
+  // the given time. Each call delays them by less than one lane cycle.
+  task automatic place_lane_edge(real time_at);
+    real shift;
+    shift = time_at - lane_phase[0];
+    shift = shift - LANE_PERIOD * $floor(shift / LANE_PERIOD);
+    for (int lane = 0; lane < 4; lane++)
+      retime_lane(lane, lane_phase[lane] + shift);
+  endtask
+
+  function automatic string command_name(bit resync);
+    if (resync)
+      return "resync";
+    return "soft reset";
+  endfunction
+
+  // a packet for the next node, which the node passes with its hop count one lower
+  function automatic packet_t passing_packet();
+    return make_packet(WRITE, CONTROL, random32(), 8'd1);
+  endfunction
+
+  task automatic check_passed(packet_t sent, packet_t reply, bit ok, string what);
+    packet_t expected;
+    expected = sent;
+    expected.hop = sent.hop - 8'd1;
+    if ((!ok || reply !== expected) ^ broken(5))
+      fail($sformatf("passing packet: %s, %h came back as %h (ok %0d), expected %h", what, sent, reply, ok, expected));
+  endtask
+
+  // A soft reset or resync is written while lane 0 samples a word the given
+  // number of core cycles before the reset starts. The start is seen as the
+  // fall of tap_valid, one cycle after it, with an offer at the port. The
+  // resync is not seen at the ports, so it is placed by the soft reset's
+  // measured latency, since both are COMMAND writes through the same handshake.
+  task automatic command_cut(bit resync, int target, output int reached);
+    packet_t     sent;
+    packet_t     passing;
+    packet_t     reply;
+    logic [63:0] offer;
+    logic [31:0] value;
+    int          index;
+    int          passing_index;
+    real         header_time;
+    real         word_time;
+    bit          ok;
+    ready_mode = READY_NEVER;
+    removal_ready = REMOVAL_PROMPT;
+    if (!tap_pending)
+      wait_offers(offers.size() + 1, 8000, "offer before a command at a swept cycle");
+    wait_core(2);
+    offer = tap_data;
+    sent = make_packet(WRITE, COMMAND, resync ? RESYNC : SOFT_RESET);
+    passing = passing_packet();
+    note_register_write(COMMAND, sent.data);
+    offer_may_drop = !resync;
+    tap_fall_cycle = -1;
+    tap_rise_cycle = -1;
+    send_aligned(sent, index, header_time);
+    ring_send(passing, passing_index);
+    if (fall_latency > 0.0) begin
+      word_time = header_time + fall_latency - core_period * (1 + target);
+      place_lane_edge(word_time);
+    end
+    ring_wait(index, reply, ok);
+    if (!ok || reply.status != ACCEPTED)
+      fail($sformatf("COMMAND write %h came back as %h", sent, reply));
+    ring_wait(passing_index, reply, ok);
+    check_passed(passing, reply, ok, command_name(resync));
+    reached = target;
+    if (!resync) begin
+      // "soft reset with an update offered: tap_valid falls in the next cycle"
+      // "removals are offered from the second core cycle after a soft reset ends"
+      if ((tap_fall_cycle < 0) ^ broken(1))
+        fail($sformatf("soft reset kept the offer %h", offer));
+      if (fall_latency < 0.0)
+        fall_latency = tap_fall_time - header_time;
+      else
+        reached = int'($floor((tap_fall_time - core_period - word_time) / core_period + 0.5));
+      wait_core(30);
+      if ((tap_rise_cycle - tap_fall_cycle < 15 || tap_rise_cycle - tap_fall_cycle > 17
+           || tap_rise_data !== removal_payload(0)) ^ broken(2))
+        fail($sformatf("soft reset: tap_valid fell in cycle %0d and rose in cycle %0d with %h, expected the removal of group 0 16 cycles later",
+                       tap_fall_cycle, tap_rise_cycle, tap_rise_data));
+      clear_groups();
+      offer_may_drop = 1'b0;
+
+      // the lanes and their alignment are kept, so sweeps go on without a new start gap
+      wait_ns(600.0);
+      read_value(STATUS, value);
+      if ((value[3:0] !== 4'hf || value[MISALIGNED] || value[OVERFLOW] || !value[HISTORY_FULL]) ^ broken(3))
+        fail($sformatf("soft reset %0d core cycles into a lane word: STATUS %h, the lanes lost their alignment",
+                       reached, value));
+      read_value(SWEEPS, value);
+      if ((value == 32'h0) ^ broken(3))
+        fail($sformatf("soft reset %0d core cycles into a lane word: no sweep without a new start gap", reached));
+    end else begin
+      // "resync with an update offered: the offer stays"; the lanes wait for a new start gap
+      if ((tap_valid !== 1'b1 || tap_data !== offer) ^ broken(6))
+        fail($sformatf("resync dropped the offer %h", offer));
+      wait_ns(300.0);
+      read_value(STATUS, value);
+      if ((value[STARTED] !== 1'b0) ^ broken(7))
+        fail($sformatf("resync %0d core cycles into a lane word: STATUS %h, started without a new start gap",
+                       target, value));
+      insert_gap(20);
+      wait_status(STARTED, 1'b1);
+      read_value(STATUS, value);
+      if ((value[3:0] !== 4'hf || value[MISALIGNED] || value[OVERFLOW]) ^ broken(7))
+        fail($sformatf("resync %0d core cycles into a lane word: STATUS %h after the start gap", target, value));
+    end
+    reached_offsets[reached] = 1;
+  endtask
+
+  // rst_n with core_clk stopped across it falls the given number of core
+  // cycles after lane 0 sampled a word, in continuous traffic
+  task automatic core_alone_lane_cut(int offset);
+    logic [31:0] value;
+    real         word_time;
+    removal_ready = REMOVAL_PROMPT;
+    @(posedge lane_clk[0]);
+    word_time = $realtime + 2 * LANE_PERIOD;
+    wait_ns(word_time + offset * core_period + 0.05 - $realtime);
+    offer_may_drop = 1'b1;
+    fork
+      begin
+        #(40.5);
+        core_clock_on = 1'b0;
+      end
+    join_none
+    apply_reset(41.0);
+    settle_after_reset();
+    wait_ns(200.0);
+    core_clock_on = 1'b1;
+    core_edge_at_rise = core_cycles;
+    repeat (8) @(posedge ring_clk);
+    offer_may_drop = 1'b0;
+    read_value(STATUS, value);
+    if (((value & 32'h0000_3fff) !== 32'h0000_000f) ^ broken(16))
+      fail($sformatf("core reset alone %0d core cycles into a lane word: STATUS %h", offset, value));
+    insert_gap(20);
+    wait_status(STARTED, 1'b1);
+    read_value(STATUS, value);
+    if ((value[3:0] !== 4'hf || value[MISALIGNED] || value[OVERFLOW]) ^ broken(16))
+      fail($sformatf("core reset alone %0d core cycles into a lane word: STATUS %h after the start gap",
+                     offset, value));
+    write_control(0, 0);
+  endtask
+
+  // A write of GROUP[1] is cut by rst_n, which falls offset ns after the
+  // write's header is sampled. With kind 1 core_clk stops across rst_n, so
+  // the core stays in reset while the ring opens, and with kind 2 ring_clk
+  // stops, so the core runs while the ring is in reset.
+  task automatic ring_request_cut(int kind, real offset);
+    packet_t     sent;
+    packet_t     reply;
+    logic [31:0] value;
+    int          index;
+    real         header_time;
+    sent = make_packet(WRITE, group_address(1), (32'h1 << 16) | 32'd100);
+    offer_may_drop = 1'b1;
+    send_aligned(sent, index, header_time);
+    wait_ns(header_time + offset - $realtime);
+    if (kind == 1)
+      fork
+        begin
+          #(40.5);
+          core_clock_on = 1'b0;
+        end
+      join_none
+    if (kind == 2)
+      fork
+        begin
+          #(40.5);
+          ring_clock_on = 1'b0;
+        end
+      join_none
+    apply_reset(41.0);
+    if (kind == 2) begin
+      // "ring_out is 0 while it lasts"
+      for (int cycle = 0; cycle < 300; cycle++) begin
+        @(posedge core_clk);
+        if ((ring_out !== 4'h0) ^ (broken(12) && cycle == 299))
+          fail($sformatf("ring_out is %h while the ring alone is in reset", ring_out));
+      end
+      ring_clock_on = 1'b1;
+    end
+    settle_after_reset();
+    if (kind == 1) begin
+      // "a write or read request that is taken in that time gets status 4"
+      transact(make_packet(WRITE, CONTROL, control_value(5, 2, 1'b0, 1'b1)), reply);
+      if ((reply.status != IN_RESET) ^ broken(9))
+        fail($sformatf("write with the core alone in reset came back as %h", reply));
+      core_clock_on = 1'b1;
+      core_edge_at_rise = core_cycles;
+      repeat (8) @(posedge ring_clk);
+    end
+    offer_may_drop = 1'b0;
+
+    // "a request that was handed over but not yet acknowledged is dropped",
+    // and rst_n clears one that was taken, so GROUP[1] is 0 either way
+    read_value(group_address(1), value);
+    if ((value !== 32'h0) ^ broken(14))
+      fail($sformatf("reset %0d (kind %0d) %0.3f ns after a GROUP[1] write's header: GROUP[1] reads %h",
+                     kind, kind, offset, value));
+    read_value(STATUS, value);
+    if (((value & 32'h0000_3fff) !== 32'h0000_000f) ^ broken(16))
+      fail($sformatf("STATUS %h after a reset %0.3f ns into a ring request", value, offset));
+    expect_register(CONTROL, CONTROL_RESET);
+  endtask
+
+  // A soft reset or resync, then a GROUP[2] write with the given number of
+  // idle nibbles between the two packets. A packet follows the COMMAND write
+  // 19 ring cycles after its header at the earliest, so the write's header,
+  // not its hand-over, can meet the end of a soft reset.
+  task automatic command_then_request(bit resync, int idle, output bit first_after);
+    packet_t     command;
+    packet_t     sent;
+    packet_t     reply;
+    logic [31:0] value;
+    int          index;
+    real         header_time;
+    real         reset_end;
+    real         request_header;
+    bit          ok;
+    string       what;
+    string       where;
+    ready_mode = READY_NEVER;
+    if (!resync && !tap_pending)
+      wait_offers(offers.size() + 1, 8000, "offer before a soft reset");
+    wait_core(2);
+    command = make_packet(WRITE, COMMAND, resync ? RESYNC : SOFT_RESET);
+    sent = make_packet(WRITE, group_address(2), (32'h1 << 16) | 32'd300);
+    note_register_write(COMMAND, command.data);
+    offer_may_drop = !resync;
+    tap_fall_cycle = -1;
+    send_aligned(command, index, header_time);
+    ring_idle(idle);
+    ring_send(sent, index);
+    request_header = header_time + RING_PERIOD * (PACKET_NIBBLES + idle);
+    ring_wait(index, reply, ok);
+    first_after = 1'b0;
+    if (!resync && tap_fall_cycle >= 0) begin
+      reset_end = tap_fall_time - core_period + 16 * core_period;
+      first_after = request_header >= reset_end && request_header < reset_end + RING_PERIOD;
+    end
+    // The soft reset keeps the register handshake. A write within 2 idle
+    // nibbles of the COMMAND write can find that write's hand-over still
+    // running, and then gets status 2 and does nothing.
+    what = command_name(resync);
+    where = "";
+    if (first_after)
+      where = ", header in the first ring cycle after it";
+    note($sformatf("GROUP[2] write %0d idle nibbles behind a %s%s: status %0d", idle, what, where, reply.status));
+    if ((!ok || !(reply.status inside {ACCEPTED, BUSY})) ^ broken(15))
+      fail($sformatf("GROUP[2] write %0d ring cycles behind a %s came back as %h (ok %0d)", idle, what, reply, ok));
+    wait_core(30);
+    read_value(group_address(2), value);
+    if ((value !== (reply.status == ACCEPTED ? 32'h0001_012c : 32'h0)) ^ broken(15))
+      fail($sformatf("GROUP[2] reads %h after a write with status %0d %0d ring cycles behind a %s", value,
+                     reply.status, idle, what));
+    if (reply.status == ACCEPTED)
+      note_register_write(sent.address, sent.data);
+    offer_may_drop = 1'b0;
+    if (resync) begin
+      insert_gap(20);
+      wait_status(STARTED, 1'b1);
+    end
+  endtask
+
+  // control, a placed group, traffic with short gaps and a random equalizer
+  task automatic random_start_state();
+    write_control(random_range(0, 2), random_range(0, 3), 1'b0, 1'b1);
+    ready_mode = random_range(0, 1) == 1 ? READY_RANDOM : READY_NEVER;
+    removal_ready = REMOVAL_RANDOM;
+    place_group(random_range(1, 3), random_range(8, 518), random_range(-512, 511), random_range(-512, 511));
+    gap_percent = random_range(0, 1) * 10;
+    wait_ns(random_range(100, 900));
+    wait_ns(random_range(0, 9999) / 1000.0);
+  endtask
+
+  // soft reset or resync from a random state, with a packet for the next node behind the COMMAND write
+  task automatic random_command(bit resync);
+    packet_t     sent;
+    packet_t     passing;
+    packet_t     reply;
+    logic [31:0] value;
+    logic [31:0] control;
+    logic [63:0] offer;
+    bit          pending;
+    int          group;
+    int          index;
+    int          passing_index;
+    real         header_time;
+    bit          ok;
+    random_start_state();
+    group = 1;
+    for (int g = 1; g < GROUPS; g++)
+      if (placed_groups[g])
+        group = g;
+    read_value(CONTROL, control);
+    wait_core(random_range(0, 40));
+    pending = tap_pending && !payload_is_removal(tap_last);
+    offer = tap_data;
+    // tap_ready rises once the offer is withdrawn, so it is high in the first cycle after the soft reset
+    ready_mode = READY_NEVER;
+    ready_after_fall = !resync;
+    sent = make_packet(WRITE, COMMAND, resync ? RESYNC : SOFT_RESET);
+    passing = passing_packet();
+    note_register_write(COMMAND, sent.data);
+    offer_may_drop = !resync;
+    tap_fall_cycle = -1;
+    tap_rise_cycle = -1;
+    removal_count = removals.size();
+    send_aligned(sent, index, header_time);
+    ring_send(passing, passing_index);
+    if (!pending)
+      ready_mode = ready_after_fall ? READY_ALWAYS : READY_NEVER;
+    ring_wait(index, reply, ok);
+    if (!ok || reply.status != ACCEPTED)
+      fail($sformatf("COMMAND write %h from a random state came back as %h", sent, reply));
+    ring_wait(passing_index, reply, ok);
+    check_passed(passing, reply, ok, {command_name(resync), " from a random state"});
+    if (!resync) begin
+      // tap_ready is high from the first cycle after the reset, and the
+      // removal of group 0 is the first thing taken
+      wait_removals(2000, "soft reset from a random state");
+      if (pending && ((tap_fall_cycle < 0) ^ broken(1)))
+        fail($sformatf("soft reset from a random state kept the offer %h", offer));
+      if ((removals.size() <= removal_count || removals[removal_count] !== removal_payload(0)) ^ broken(2))
+        fail("soft reset from a random state: the removal of group 0 was not the first update taken");
+      clear_groups();
+      ready_mode = READY_NEVER;
+      offer_may_drop = 1'b0;
+      read_value(group_address(group), value);
+      if ((value !== 32'h0) ^ broken(4))
+        fail($sformatf("GROUP[%0d] reads %h after a soft reset", group, value));
+      read_value(coefficient_address(group, 0), value);
+      if ((value !== 32'h0) ^ broken(4))
+        fail($sformatf("COEF0[%0d] reads %h after a soft reset", group, value));
+      read_value(CONTROL, value);
+      if ((value !== control) ^ broken(4))
+        fail($sformatf("CONTROL reads %h after a soft reset, %h before", value, control));
+    end else begin
+      offer_may_drop = 1'b0;
+      if (pending && ((tap_valid !== 1'b1 || tap_data !== offer) ^ broken(6)))
+        fail($sformatf("resync from a random state dropped the offer %h", offer));
+      read_value(STATUS, value);
+      if ((value[STARTED] !== 1'b0) ^ broken(7))
+        fail($sformatf("resync from a random state: STATUS %h, started without a start gap", value));
+      read_value(group_address(group), value);
+      if ((value[16] !== placed_groups[group] || (placed_groups[group] && value[9:0] !== 10'(placed_lags[group])))
+          ^ broken(4))
+        fail($sformatf("GROUP[%0d] reads %h after a resync", group, value));
+      insert_gap(20);
+      wait_status(STARTED, 1'b1);
+    end
+    ready_after_fall = 1'b0;
+    gap_percent = 0;
+    ready_mode = READY_NEVER;
+  endtask
+
+  // A lane clock stops in random traffic, rst_n comes while it is stopped,
+  // and the lane starts late, in a continuous stream of words.
+  task automatic random_late_lane();
+    logic [31:0] value;
+    int          lane;
+    random_start_state();
+    lane = random_range(0, 3);
+    lane_clock_on[lane] = 1'b0;
+    wait_ns(random_range(0, 9999) / 1000.0);
+    offer_may_drop = 1'b1;
+    ready_mode = READY_ALWAYS;
+    apply_reset(40.0);
+    settle_after_reset();
+    offer_may_drop = 1'b0;
+    gap_percent = 0;
+    insert_gap(20);
+    // the other lanes may be resynced by the rule for a lane that stays empty
+    read_value(STATUS, value);
+    if ((value[3:0] !== (4'hf & ~(4'h1 << lane)) || value[STARTED]) ^ broken(8))
+      fail($sformatf("STATUS %h with lane %0d stopped across rst_n", value, lane));
+
+    // the word in the first lane cycle after the lane reset ends is not written
+    traffic_on = 1'b1;
+    gap_left = 0;
+    wait_ns(random_range(0, 9999) / 1000.0);
+    lane_clock_on[lane] = 1'b1;
+    wait_ns(300.0);
+    read_value(STATUS, value);
+    if ((value[3:0] !== 4'hf || value[STARTED]) ^ broken(8))
+      fail($sformatf("STATUS %h after lane %0d started late in a stream of words", value, lane));
+    insert_gap(20);
+    wait_status(STARTED, 1'b1);
+    wait_status(SWEEPING, 1'b1);
+  endtask
+
+  // The core clock stops across rst_n in random traffic with a GROUP[1]
+  // write in flight. While the core is in reset the lanes see a start gap
+  // and take a start word and two more, then continuous words without a gap.
+  // The stale start word is the only one, so if the core read it after its
+  // release STATUS would show started.
+  task automatic random_core_alone();
+    packet_t     sent;
+    packet_t     reply;
+    logic [31:0] value;
+    int          index;
+    bit          ok;
+    random_start_state();
+    ready_mode = READY_ALWAYS;
+    gap_percent = 0;
+    traffic_on = 1'b0;
+    sent = make_packet(WRITE, group_address(1), (32'h1 << 16) | 32'd100);
+    ring_send(sent, index);
+    repeat (random_range(1, 20)) @(posedge ring_clk);
+    wait_ns(random_range(0, 9999) / 1000.0);
+    offer_may_drop = 1'b1;
+    fork
+      begin
+        #(40.5);
+        core_clock_on = 1'b0;
+      end
+    join_none
+    apply_reset(41.0);
+    repeat (20) script.push_back(5'b00000);
+    repeat (3) script.push_back(5'b10000);
+    repeat (3) script.push_back(5'b00000);
+    traffic_on = 1'b1;
+    gap_left = 0;
+    settle_after_reset();
+    transact(make_packet(WRITE, CONTROL, control_value(5, 2, 1'b0, 1'b1)), reply);
+    if ((reply.status != IN_RESET) ^ broken(9))
+      fail($sformatf("write with the core alone in reset came back as %h", reply));
+
+    // the core reset ends in the ring cycle before a write's header arrives
+    wait (tx_nibbles.size() == 0);
+    @(posedge ring_clk);
+    #1;
+    sent = make_packet(WRITE, CONTROL, control_value(5, 2, 1'b0, 1'b1));
+    ring_send(sent, index);
+    core_clock_on = 1'b1;
+    core_edge_at_rise = core_cycles;
+    ring_wait(index, reply, ok);
+    if ((!ok || reply.status != IN_RESET) ^ broken(9))
+      fail($sformatf("write right after the core reset ended came back as %h", reply));
+    if ((first_removal_cycle < 3 || first_removal_cycle > 5) ^ broken(10))
+      fail($sformatf("first removal in core cycle %0d after the core reset ended, expected 3 to 5",
+                     first_removal_cycle));
+    offer_may_drop = 1'b0;
+
+    // "no stale entry is read afterwards"
+    read_value(STATUS, value);
+    if ((value[STARTED] || value[HISTORY_FULL]) ^ broken(11))
+      fail($sformatf("STATUS %h after the core reset alone: a start word written during the reset was read", value));
+    read_value(group_address(1), value);
+    if ((value !== 32'h0) ^ broken(14))
+      fail($sformatf("GROUP[1] reads %h after a write cut by a core reset alone", value));
+    expect_register(SWEEPS, 32'h0);
+    insert_gap(20);
+    wait_status(STARTED, 1'b1);
+    wait_status(SWEEPING, 1'b1);
+  endtask
+
+  // The ring clock stops across rst_n in random traffic with a GROUP[1]
+  // write in flight, and the core runs on while the ring is in reset.
+  task automatic random_ring_alone();
+    packet_t     sent;
+    packet_t     reply;
+    logic [31:0] value;
+    int          index;
+    bit          ok;
+    random_start_state();
+    sent = make_packet(WRITE, group_address(1), (32'h1 << 16) | 32'd100);
+    ring_send(sent, index);
+    repeat (random_range(1, 22)) @(posedge ring_clk);
+    wait_ns(random_range(0, 9999) / 1000.0);
+    offer_may_drop = 1'b1;
+    fork
+      begin
+        #(40.5);
+        ring_clock_on = 1'b0;
+      end
+    join_none
+    apply_reset(41.0);
+    wait_core(20);
+    offer_may_drop = 1'b0;
+    insert_gap(20);
+    for (int cycle = 0; cycle < 2000; cycle++) begin
+      @(posedge core_clk);
+      if ((ring_out !== 4'h0) ^ (broken(12) && cycle == 1999))
+        fail($sformatf("ring_out is %h while the ring alone is in reset", ring_out));
+    end
+
+    // a write in the first ring cycle after the ring reset ends is dropped
+    ring_clock_on = 1'b1;
+    ring_quiet_until = 0;
+    repeat (2) @(posedge ring_clk);
+    sent = make_packet(WRITE, CONTROL, control_value(5, 2, 1'b0, 1'b1));
+    ring_send(sent, index);
+    settle_after_reset();
+    ring_wait(index, reply, ok);
+    if ((ok || replies.size() != 0) ^ broken(13))
+      fail($sformatf("packet %h in the first ring cycle after the ring reset came back", sent));
+    sent_packets = 0;
+    ring_idle(IDLE_TO_OPEN + 4);
+    expect_register(CONTROL, CONTROL_RESET);
+    read_value(group_address(1), value);
+    if ((value !== 32'h0) ^ broken(14))
+      fail($sformatf("GROUP[1] reads %h after a write cut by a ring reset alone", value));
+    gap_percent = 0;
+  endtask
+
+  // ring-side offsets in ring cycles from the header, core-side offsets in core cycles from a ring cycle before the status nibble
+  localparam int RING_SIDE_FIRST = -2;
+  localparam int RING_SIDE_LAST = 26;
+  localparam int CORE_SIDE_STEPS = 54;
+  localparam int LANE_FIRST = -2;
+  localparam int LANE_LAST = 8;
+
+  function automatic real ring_side_offset(int cycle);
+    return (cycle + 0.5) * RING_PERIOD;
+  endfunction
+
+  function automatic real core_side_offset(int step);
+    return (PACKET_NIBBLES - 2) * RING_PERIOD + step * core_period + 0.05;
+  endfunction
+
+  // one soft reset first measures the latency from a COMMAND header to the fall of tap_valid
+  task automatic sweep_setup();
+    int lags [4] = '{77, 0, 0, 0};
+    int amplitudes [4] = '{5, 0, 0, 0};
+    int reached;
+    set_echoes(1, lags, amplitudes);
+    offer_rules = 1'b0;
+    gap_percent = 0;
+    ready_mode = READY_NEVER;
+    removal_ready = REMOVAL_PROMPT;
+    write_control(0, 0);
+    soft_reset();
+    if (fall_latency < 0.0)
+      command_cut(1'b0, 0, reached);
+    reached_offsets.delete();
+  endtask
+
+  task automatic test_reset_sweep();
+    int  reached;
+    int  step;
+    bit  first_after;
+    bit  first_seen;
+    start_traffic(1'b1);
+    sweep_setup();
+
+    // soft reset and resync across a lane word
+    for (int target = LANE_FIRST - 1; target <= LANE_LAST + 1; target++) begin
+      if (!full_sweep && target % 4 != 0)
+        continue;
+      command_cut(1'b0, target, reached);
+    end
+    // the latency of the hand-over varies by a core cycle, so missed offsets are tried again
+    for (int pass = 0; pass < 4 && full_sweep; pass++)
+      for (int offset = LANE_FIRST; offset <= LANE_LAST; offset++)
+        if (!reached_offsets.exists(offset))
+          command_cut(1'b0, offset, reached);
+    if (full_sweep)
+      for (int offset = LANE_FIRST; offset <= LANE_LAST; offset++)
+        if (!reached_offsets.exists(offset))
+          fail($sformatf("no soft reset started %0d core cycles into a lane word", offset));
+    foreach (reached_offsets[offset])
+      note($sformatf("soft reset started %0d core cycles after lane 0 sampled a word", offset));
+    for (int target = LANE_FIRST; target <= LANE_LAST; target++) begin
+      if (!full_sweep && target % 4 != 1)
+        continue;
+      command_cut(1'b1, target, reached);
+    end
+
+    // core reset alone across a lane word
+    for (int offset = LANE_FIRST; offset <= LANE_LAST; offset++) begin
+      if (!full_sweep && offset % 4 != 2)
+        continue;
+      core_alone_lane_cut(offset);
+    end
+
+    // soft reset and resync against a request behind the COMMAND write
+    first_seen = 1'b0;
+    for (int idle = 0; idle < 4; idle++) begin
+      command_then_request(1'b0, idle, first_after);
+      first_seen |= first_after;
+      if (full_sweep || idle == 0)
+        command_then_request(1'b1, idle, first_after);
+    end
+    if (!first_seen)
+      fail("no GROUP[2] header arrived in the first ring cycle after a soft reset ended");
+
+    // core reset alone and ring reset alone on the ring side of a request
+    for (int cycle = RING_SIDE_FIRST; cycle <= RING_SIDE_LAST; cycle++) begin
+      if (!full_sweep && cycle % 6 != 0)
+        continue;
+      ring_request_cut(1, ring_side_offset(cycle));
+      ring_request_cut(2, ring_side_offset(cycle));
+    end
+
+    // rst_n and ring reset alone on the core side of the hand-over
+    for (step = 0; step < CORE_SIDE_STEPS; step++) begin
+      if (!full_sweep && step % 9 != 4)
+        continue;
+      ring_request_cut(0, core_side_offset(step));
+      ring_request_cut(2, core_side_offset(step));
+    end
+    note($sformatf("reset_sweep done, full %0d", full_sweep));
+  endtask
+
+  task automatic test_reset_random();
+    int reached;
+    int order [5] = '{0, 1, 2, 3, 4};
+    string names [5] = '{"soft reset", "resync", "lane", "core alone", "ring alone"};
+    int swap;
+    int other;
+    bit first_after;
+    int lags [4] = '{77, 0, 0, 0};
+    int amplitudes [4] = '{5, 0, 0, 0};
+
+    // the run starts from random flops with one lane clock stopped
+    wait_ns(200.0);
+    expect_register(STATUS, 32'h0000_000f & ~(32'h1 << late_lane), 32'h0000_00ff);
+    lane_clock_on = 4'hf;
+    wait_ns(100.0);
+    expect_register(STATUS, 32'h0000_000f, 32'h0000_00ff);
+    set_echoes(1, lags, amplitudes);
+    offer_rules = 1'b0;
+    start_traffic(1'b1);
+    wait_status(STARTED, 1'b1);
+
+    for (int i = 4; i > 0; i--) begin
+      other = random_range(0, i);
+      swap = order[i];
+      order[i] = order[other];
+      order[other] = swap;
+    end
+    foreach (order[i]) begin
+      note($sformatf("reset from a random start state: %s", names[order[i]]));
+      case (order[i])
+        0: random_command(1'b0);
+        1: random_command(1'b1);
+        2: random_late_lane();
+        3: random_core_alone();
+        default: random_ring_alone();
+      endcase
+    end
+
+    // a sample of the sweeps, chosen by the seed
+    sweep_setup();
+    for (int i = 0; i < 2; i++)
+      command_cut(1'b0, random_range(LANE_FIRST, LANE_LAST), reached);
+    command_cut(1'b1, random_range(LANE_FIRST, LANE_LAST), reached);
+    core_alone_lane_cut(random_range(LANE_FIRST, LANE_LAST));
+    for (int idle = 0; idle < 3; idle++)
+      command_then_request(1'b0, idle, first_after);
+    ring_request_cut(random_range(1, 2), ring_side_offset(random_range(RING_SIDE_FIRST, RING_SIDE_LAST)));
+    for (int i = 0; i < 2; i++)
+      ring_request_cut(2 * i, core_side_offset(random_range(0, CORE_SIDE_STEPS - 1)));
+    ring_request_cut(2, core_side_offset(random_range(0, CORE_SIDE_STEPS - 1)));
+  endtask
+
   // R3 late lane clock, R2 misalignment, R4 overflow path and clean phases
   task automatic test_lanes();
     int          lags [4] = '{200, 0, 0, 0};
@@ -2759,6 +3466,8 @@ module reflection_profiler_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("full=%d", full_sweep));
+    void'($value$plusargs("broken=%d", broken_check));
     random_state = (seed + 1) * 32'h9e37_79b9;
     if (random_state == 0)
       random_state = 1;
@@ -2789,10 +3498,16 @@ module reflection_profiler_tb;
       "lanes": watchdog_ns = 80000.0;
       "cases": watchdog_ns = 200000.0;
       "ring": watchdog_ns = 160000.0;
+      "reset_random": watchdog_ns = 300000.0;
+      "reset_sweep": watchdog_ns = full_sweep ? 1500000.0 : 200000.0;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_name == "lanes")
       lane_clock_on[2] = 1'b0;
+    if (test_name == "reset_random") begin
+      late_lane = int'(random32() % 4);
+      lane_clock_on[late_lane] = 1'b0;
+    end
     note($sformatf("test %s seed %0d core period %0.6f ns lane phases %0.3f %0.3f %0.3f %0.3f", test_name, seed,
                    core_period, lane_phase[0], lane_phase[1], lane_phase[2], lane_phase[3]));
     fork
@@ -2816,6 +3531,8 @@ module reflection_profiler_tb;
       "lanes": test_lanes();
       "cases": test_cases();
       "ring": test_ring();
+      "reset_random": test_reset_random();
+      "reset_sweep": test_reset_sweep();
       default: ;
     endcase
     note($sformatf("%0d core cycles, %0d words", core_cycles, valid_entries));
