@@ -2248,9 +2248,11 @@ module reflection_profiler_tb;
     tap_valid_before = tap_valid;
   end
 
+  // tap_ready is high from the fall of tap_valid to the end of the soft reset,
+  // when no update can be offered, and low again before the next offer
   always @(negedge core_clk)
     if (ready_after_fall && tap_fall_cycle >= 0)
-      ready_mode = READY_ALWAYS;
+      ready_mode = core_cycles <= tap_fall_cycle + 17 ? READY_ALWAYS : READY_NEVER;
 
   // a packet on an idle ring, and the time of the ring edge that samples its header
   task automatic send_aligned(packet_t packet, output int index, output real header_time);
@@ -2306,18 +2308,21 @@ module reflection_profiler_tb;
     real         header_time;
     real         word_time;
     bit          ok;
+    int          accepted;
     ready_mode = READY_NEVER;
     removal_ready = REMOVAL_PROMPT;
     if (!tap_pending)
       wait_offers(offers.size() + 1, 8000, "offer before a command at a swept cycle");
     wait_core(2);
     offer = tap_data;
+    accepted = accepts.size();
     sent = make_packet(WRITE, COMMAND, resync ? RESYNC : SOFT_RESET);
     passing = passing_packet();
     note_register_write(COMMAND, sent.data);
     offer_may_drop = !resync;
     tap_fall_cycle = -1;
     tap_rise_cycle = -1;
+    ready_after_fall = !resync;
     send_aligned(sent, index, header_time);
     ring_send(passing, passing_index);
     if (fall_latency > 0.0) begin
@@ -2344,6 +2349,10 @@ module reflection_profiler_tb;
            || tap_rise_data !== removal_payload(0)) ^ broken(2))
         fail($sformatf("soft reset: tap_valid fell in cycle %0d and rose in cycle %0d with %h, expected the removal of group 0 16 cycles later",
                        tap_fall_cycle, tap_rise_cycle, tap_rise_data));
+      ready_after_fall = 1'b0;
+      ready_mode = READY_NEVER;
+      if (accepts.size() != accepted)
+        fail("an update was taken across a swept soft reset");
       clear_groups();
       offer_may_drop = 1'b0;
 
@@ -2422,6 +2431,8 @@ module reflection_profiler_tb;
     sent = make_packet(WRITE, group_address(1), (32'h1 << 16) | 32'd100);
     offer_may_drop = 1'b1;
     send_aligned(sent, index, header_time);
+    if (header_time + offset < $realtime)
+      fail($sformatf("reset offset %0.3f ns lies before the request was sent", offset));
     wait_ns(header_time + offset - $realtime);
     if (kind == 1)
       fork
@@ -2576,8 +2587,6 @@ module reflection_profiler_tb;
     removal_count = removals.size();
     send_aligned(sent, index, header_time);
     ring_send(passing, passing_index);
-    if (!pending)
-      ready_mode = ready_after_fall ? READY_ALWAYS : READY_NEVER;
     ring_wait(index, reply, ok);
     if (!ok || reply.status != ACCEPTED)
       fail($sformatf("COMMAND write %h from a random state came back as %h", sent, reply));
@@ -2773,7 +2782,7 @@ module reflection_profiler_tb;
   endtask
 
   // ring-side offsets in ring cycles from the header, core-side offsets in core cycles from a ring cycle before the status nibble
-  localparam int RING_SIDE_FIRST = -2;
+  localparam int RING_SIDE_FIRST = -1;
   localparam int RING_SIDE_LAST = 26;
   localparam int CORE_SIDE_STEPS = 54;
   localparam int LANE_FIRST = -2;

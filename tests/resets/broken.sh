@@ -1,0 +1,54 @@
+#!/bin/bash
+# usage: tests/resets/broken.sh [--work DIR]
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+work=build/resets_broken
+if [ "${1:-}" = "--work" ]; then
+  work=$2
+fi
+
+# +broken=N inverts the expected outcome of check N alone, so each run must
+# fail with that check's own message.
+checks=(
+  "1 reset_sweep soft reset kept the offer"
+  "2 reset_sweep expected the removal of group 0 16 cycles later"
+  "3 reset_sweep the lanes lost their alignment"
+  "4 reset_random reads [0-9a-f]* after a (soft reset|resync)"
+  "5 reset_sweep passing packet:"
+  "6 reset_sweep resync dropped the offer"
+  "7 reset_sweep started without a new start gap"
+  "8 reset_random stopped across rst_n"
+  "9 reset_sweep with the core alone in reset came back as"
+  "10 reset_random first removal in core cycle"
+  "11 reset_random a start word written during the reset was read"
+  "12 reset_sweep while the ring alone is in reset"
+  "13 reset_random in the first ring cycle after the ring reset came back"
+  "14 reset_sweep GROUP\[1\] reads"
+  "15 reset_sweep GROUP\[2\]"
+  "16 reset_sweep into a (lane word|ring request)"
+)
+
+tests/resets/run.sh --work "$work" --build-only || exit 1
+status=0
+for entry in "${checks[@]}"; do
+  read -r check test expected <<< "$entry"
+  log="$work/broken_$check.log"
+  set +e
+  "$work/obj/bench" +verilator+seed+1 +test=$test +broken=$check +period_ns=0.941176 > "$log" 2>&1
+  set -e
+  message=$(grep -B1 "^BENCH FAIL" "$log" | head -n 1 || true)
+  if grep -q "^BENCH FAIL" "$log" && echo "$message" | grep -Eq "$expected"; then
+    echo "caught $check ($test):$message"
+  else
+    echo "MISSED $check ($test): expected a failure matching '$expected', got '${message:-$(tail -n 1 "$log")}'"
+    status=1
+  fi
+done
+if [ $status -eq 0 ]; then
+  echo "resets broken PASS: every check failed on its inverted expectation"
+else
+  echo "resets broken FAIL: some checks did not fail"
+fi
+exit $status
