@@ -178,6 +178,14 @@ fourstate:
 fourstate-fails:
 	tests/fourstate/broken.sh
 
+# every swept reset offset and random start states, and each new check once inverted
+.PHONY: resets resets-fails
+resets:
+	tests/resets/run.sh
+
+resets-fails:
+	tests/resets/broken.sh
+
 # tables of the integration notes from the signed-off run, named by RUN
 .PHONY: integration-tables
 integration-tables: $(VIEWS)

@@ -70,15 +70,17 @@ reset by stopping ``core_clk`` or ``ring_clk`` across ``rst_n``.
      - yes
    * - access in the first cycle after the reset
      - soft reset
-     - resets 1916 to 1939 (tap-update port and lane words)
-     - partly: no ring request in the first cycle after
+     - resets 1916 to 1939, reset_sweep 2300 to 2384 (``tap_ready``) and
+       2489 to 2542 (ring request)
+     - yes, see below
    * - access in the first cycle after the reset
      - resync, lane
-     - lanes 2298 to 2307 and 2318 to 2330
+     - lanes 2298 to 2307 and 2318 to 2330, reset_random 2636 to 2667
      - yes
    * - access in the first cycle after the reset
      - core, ring
-     - resets 2103 to 2117, 2051 to 2061
+     - resets 2103 to 2117, 2051 to 2061, reset_random 2706 to 2720 and
+       2765 to 2772
      - yes
    * - minimum length, alone
      - every reset
@@ -95,8 +97,8 @@ reset by stopping ``core_clk`` or ``ring_clk`` across ``rst_n``.
      - yes
    * - from a random start state
      - soft reset, resync, lane, core, ring
-     -
-     - no
+     - reset_random 2545 to 2782 and 2883 to 2919
+     - yes
    * - in each cycle of a transfer between clocks
      - ``rst_n`` against a lane word
      - reset_min 2204 to 2216 (eight lane phases)
@@ -107,19 +109,68 @@ reset by stopping ``core_clk`` or ``ring_clk`` across ``rst_n``.
      - yes
    * - in each cycle of a transfer between clocks
      - ``rst_n`` against a ring request handshake
-     - reset_min 2176 to 2200
-     - partly: every ring cycle of the request, the core side only at a
-       random point
+     - reset_min 2176 to 2200, reset_sweep 2873 to 2878
+     - yes: every ring cycle of the request, and every core cycle of the
+       hand-over in ``tests/resets/run.sh``
    * - in each cycle of a transfer between clocks
-     - soft reset, resync, core, ring
-     -
-     - no
+     - soft reset, resync, core against a lane word
+     - reset_sweep 2824 to 2852
+     - yes: every core cycle in ``tests/resets/run.sh``
+   * - in each cycle of a transfer between clocks
+     - core, ring against a ring request
+     - reset_sweep 2865 to 2878
+     - yes: every ring cycle, and for the ring every core cycle of the
+       hand-over, in ``tests/resets/run.sh``
+   * - in each cycle of a transfer between clocks
+     - soft reset, resync against a ring request
+     - reset_sweep 2854 to 2863
+     - partly: only the header of a request behind the ``COMMAND`` write
 
-The rows marked no or partly are misses of the testbench. Two more parts go
-untested: the core dropping an unacknowledged ring request while the ring
-alone is in reset (``rst_n`` always resets the core too), and the lanes' rule
-that no stale entry survives a core reset alone, which is checked only
-through the exact case that follows it.
+The bench runs ``reset_random`` and ``reset_sweep`` take a seed-dependent
+sample of the swept offsets and every fourth or sixth offset.
+``tests/resets/run.sh`` (``make resets``) runs ``reset_sweep`` with
+``+full=1``, which covers every offset, and ``reset_random`` for three seeds
+from random flops. ``tests/resets/broken.sh`` (``make resets-fails``) runs
+each new check once with its expected outcome inverted.
+
+The swept windows follow from the latencies of :doc:`specification`. A lane
+word is sampled at its pins and popped at most 5 core cycles after its FIFO
+write (Lane FIFO depth), so the reset starts from 2 core cycles before to 8
+after the edge that samples the word. The soft reset shows its start as the
+fall of ``tap_valid`` with an offer at the port. The resync is not seen at
+the ports and is placed by the soft reset's latency, since both are
+``COMMAND`` writes through the same handshake. A ring request is handed over
+at its status nibble, 18 ring cycles after its header, and its acknowledge
+returns through two-flop synchronizers. The ring-side sweep therefore runs
+from the ring cycle before the header to 26 ring cycles after it, and the
+core-side sweep from one ring cycle before the status nibble to 4 ring
+cycles after it, in 54 steps of one core cycle.
+
+A ring request cannot meet a soft reset or a resync at its hand-over,
+because the node takes one request per packet and the next packet's status
+nibble arrives at least 19 ring cycles after that of the ``COMMAND`` write,
+long after the 16 core cycles of the soft reset. What is reached is a
+``GROUP`` write whose header arrives 0 to 3 ring cycles after the
+``COMMAND`` write, which includes the first ring cycle after the soft reset
+ends. With 0 to 2 idle nibbles between the packets the write gets status 2
+(busy) and does nothing, with 3 it is accepted. :doc:`interface` does not
+give the time in which the node hands a request over, so both outcomes are
+allowed there and the check takes the one that the status reports.
+
+The rule that the core drops a request that it had not acknowledged while
+the ring alone is in reset is reached only in part. ``rst_n`` resets the
+core and the ring together, so the closest state is a ``GROUP[1]`` write cut
+by ``rst_n`` at every core cycle around its hand-over, with ``ring_clk``
+stopped across the reset while the core runs on. The check is that the core
+never places group 1 afterwards. A core that is out of reset while the ring
+alone enters reset with a request pending is not reached, because no port
+resets the ring alone.
+
+No stale lane entry survives a core reset alone (reset_random 2674 to 2733).
+While ``core_clk`` is stopped the lanes take a start gap, a start word and
+two more words, and then continuous words without a gap. The stale start word
+is the only one, so ``STATUS.started`` stays 0 after the release exactly when
+the core's first read is a new word, and ``SWEEPS`` stays 0.
 
 Surviving mutants
 -----------------

@@ -2474,8 +2474,8 @@ module reflection_profiler_tb;
     // and rst_n clears one that was taken, so GROUP[1] is 0 either way
     read_value(group_address(1), value);
     if ((value !== 32'h0) ^ broken(14))
-      fail($sformatf("reset %0d (kind %0d) %0.3f ns after a GROUP[1] write's header: GROUP[1] reads %h",
-                     kind, kind, offset, value));
+      fail($sformatf("reset of kind %0d %0.3f ns after a GROUP[1] write's header: GROUP[1] reads %h",
+                     kind, offset, value));
     read_value(STATUS, value);
     if (((value & 32'h0000_3fff) !== 32'h0000_000f) ^ broken(16))
       fail($sformatf("STATUS %h after a reset %0.3f ns into a ring request", value, offset));
@@ -2890,7 +2890,7 @@ module reflection_profiler_tb;
     int lags [4] = '{77, 0, 0, 0};
     int amplitudes [4] = '{5, 0, 0, 0};
 
-    // the run starts from random flops with one lane clock stopped
+    // one lane clock starts late, after the power-up reset
     wait_ns(200.0);
     expect_register(STATUS, 32'h0000_000f & ~(32'h1 << late_lane), 32'h0000_00ff);
     lane_clock_on = 4'hf;
@@ -2924,7 +2924,7 @@ module reflection_profiler_tb;
       command_cut(1'b0, random_range(LANE_FIRST, LANE_LAST), reached);
     command_cut(1'b1, random_range(LANE_FIRST, LANE_LAST), reached);
     core_alone_lane_cut(random_range(LANE_FIRST, LANE_LAST));
-    for (int idle = 0; idle < 3; idle++)
+    for (int idle = 0; idle < 4; idle++)
       command_then_request(1'b0, idle, first_after);
     ring_request_cut(random_range(1, 2), ring_side_offset(random_range(RING_SIDE_FIRST, RING_SIDE_LAST)));
     for (int i = 0; i < 2; i++)

@@ -65,7 +65,7 @@ for seed in $(seq 1 "$seeds"); do
 done
 status=0
 for run in "${runs[@]}"; do
-  name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
+  name=$(echo "$run" | sed 's/ +verilator+rand+reset+2//; s/+//g; s/=/-/g; s/ /_/g')
   log="$work/$name.log"
   run_start=$(date +%s.%N)
   set +e
