@@ -46,11 +46,11 @@ reset by stopping ``core_clk`` or ``ring_clk`` across ``rst_n``.
      - yes
    * - alone
      - resync
-     - resets 1894 to 1903, lanes 2261 to 2296
+     - resets 1894 to 1903, lanes 2977 to 3012
      - yes
    * - alone
      - lane
-     - lanes 2220 to 2241 and 2274 to 2288
+     - lanes 2936 to 2957 and 2990 to 3004
      - yes
    * - alone
      - core, ring
@@ -58,7 +58,7 @@ reset by stopping ``core_clk`` or ``ring_clk`` across ``rst_n``.
      - yes
    * - in mid-traffic
      - ``rst_n``, soft reset, resync, lane
-     - resets 1941, 1916, 1894, reset_min 2166 to 2200, lanes 2274
+     - resets 1941, 1916, 1894, reset_min 2166 to 2200, lanes 2990
      - yes
    * - in mid-traffic
      - core, ring
@@ -75,7 +75,7 @@ reset by stopping ``core_clk`` or ``ring_clk`` across ``rst_n``.
      - yes, see below
    * - access in the first cycle after the reset
      - resync, lane
-     - lanes 2298 to 2307 and 2318 to 2330, reset_random 2636 to 2667
+     - lanes 3014 to 3023 and 3034 to 3046, reset_random 2636 to 2667
      - yes
    * - access in the first cycle after the reset
      - core, ring
@@ -84,7 +84,7 @@ reset by stopping ``core_clk`` or ``ring_clk`` across ``rst_n``.
      - yes
    * - minimum length, alone
      - every reset
-     - resets 1947, 2028 and 2078, reset_min 2192, lanes 2220
+     - resets 1947, 2028 and 2078, reset_min 2192, lanes 2936
      - yes
    * - minimum length, together
      - soft reset with resync, ``rst_n`` during a soft reset or behind a
@@ -105,7 +105,7 @@ reset by stopping ``core_clk`` or ``ring_clk`` across ``rst_n``.
      - yes
    * - in each cycle of a transfer between clocks
      - ``rst_n`` against a passing ring packet
-     - ring, from 2659 (every nibble offset 0 to 37)
+     - ring, from 3375 (every nibble offset 0 to 37)
      - yes
    * - in each cycle of a transfer between clocks
      - ``rst_n`` against a ring request handshake

@@ -211,3 +211,6 @@ The records are :doc:`first_synthesis` (``synth-r16`` and ``synth-r8``),
 ``eco-6`` to ``eco-8``, ``reroute-a`` and ``reroute-b``), :doc:`release_1_1`
 and :doc:`release_1_2`. Timing from ``route-1`` on is on extracted
 parasitics with propagated clocks.
+
+The bench runs for the resets, which involve no flow run, are recorded in
+:doc:`reset_tests`.
