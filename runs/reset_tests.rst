@@ -103,7 +103,8 @@ that run.
      - 19.4 s
 
 ``tests/resets/run.sh`` built the bench in 3.5 minutes and passed. The full
-sweep (``+test=reset_sweep +full=1``) simulated 538 us in 13.7 s and cut
+sweep (``+test=reset_sweep +full=1``) simulated 538 us in 13.7 s (17.3 s in
+a repeat at the last commit, on a loaded machine) and cut
 about 210 resets: a soft reset started at every core cycle from 3 before to
 9 after the edge that samples a lane word, a resync and a core reset alone
 at every core cycle from 2 before to 8 after, the ring-side sweep of a core
