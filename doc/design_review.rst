@@ -50,7 +50,9 @@ checks the fix.
        synchronizer and set once the lane runs, is synchronized to the core,
        which keeps the lane's read side idle until then. Specification, Resets.
      - ``lanes``: one lane clock starts long after reset. The four-state reset
-       simulation with late lane clocks.
+       simulation with late lane clocks. ``reset_random``: a lane clock
+       stopped across ``rst_n`` in random traffic, from random flops in
+       ``tests/resets/run.sh``.
    * - R4
      - At the worst lane phase a writer-side full flag read 7 or 8 of 8 in
        normal traffic, and a Gray read pointer popped on consecutive core
@@ -194,7 +196,8 @@ S6.
        Interface, Tap-update port.
      - ``backpressure``: the bench's equalizer model refuses an update for a
        group that it still holds; removals after ``rst_n``, soft resets and
-       group clears.
+       group clears. ``reset_random``: the removal is the first offer after a
+       soft reset from a random state.
    * - S4
      - A ring node reset in mid-packet replaced the packet's tail with idle
        nibbles, and a later node acted on the cut packet. A node released
@@ -206,7 +209,9 @@ S6.
        back a write that must not be lost. Interface, Register ring.
      - ``ring``: bad checks, packets cut after 1 to 17 nibbles, and a reset
        at every other nibble of passing traffic; ``resets``: requests in the
-       first ring cycle after the reset.
+       first ring cycle after the reset. ``reset_sweep``: a core or ring
+       reset alone at every ring cycle of a request, and the ring reset at
+       every core cycle of its hand-over in ``tests/resets/run.sh``.
    * - S5
      - Every block M7 wire runs beside a reserved track along its whole
        length. Extraction sees empty space there, but in the chip a bus at
