@@ -144,6 +144,7 @@ signoff: gds views
 	$(MAKE) --no-print-directory coupling || status=1; \
 	tests/scan/run.sh $(BUILD)/$(FINAL).v $(BUILD)/scan_chains_cts.txt || status=1; \
 	tests/fourstate/run.sh || status=1; \
+	tests/resets/run.sh || status=1; \
 	tests/layout/run.sh || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status
