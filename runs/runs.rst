@@ -203,13 +203,23 @@ macros rest on their typical-only model and are estimates.
      - 0
      - 0 router, 0 deck, 0 opens
      - 74,670 cells, 10,766 um2 of cells, 57.9%
+   * - ``final-drop``
+     - c2b9da0, flow a8e6cad
+     - final stage on ``route-3``, drop estimate at 0.3 a cycle
+     - met
+     - 0
+     - met
+     -
+     - DEF equal to ``eco-8``'s final stage
+     - drop estimate VDD 1.35%, VSS 1.94%; see :doc:`drop_estimate`
 
 The records are :doc:`first_synthesis` (``synth-r16`` and ``synth-r8``),
 :doc:`first_placement` (``place-1`` and ``place-2``), :doc:`clock_trees`
 (``cts-a`` to ``cts-c``), :doc:`first_route` and :doc:`first_signoff`
 (``route-1``), :doc:`second_route` (``route-2`` and its ECO runs), :doc:`release_1_0`, :doc:`third_route` (``eco-5``, ``route-3``,
 ``eco-6`` to ``eco-8``, ``reroute-a`` and ``reroute-b``), :doc:`release_1_1`
-and :doc:`release_1_2`. Timing from ``route-1`` on is on extracted
+and :doc:`release_1_2`. The final stage's drop estimate (``drop-probe`` and
+``final-drop``) is in :doc:`drop_estimate`. Timing from ``route-1`` on is on extracted
 parasitics with propagated clocks.
 
 The bench runs for the resets, which involve no flow run, are recorded in
