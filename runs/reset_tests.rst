@@ -131,6 +131,31 @@ idle nibbles::
 The interface does not give the time in which a request is handed to the
 core, so check 15 allows both outcomes.
 
+First failures
+--------------
+
+No new check failed on the released RTL once its expectation matched the
+documents. The first versions failed five times, each time on an
+expectation of the testbench:
+
+- A lane clock started late: the check expected ``STATUS`` without the
+  misaligned and overflow bits. A lane that stays empty resyncs the others
+  and both bits are sticky (Interface, Registers), so check 8 now holds only
+  the lanes' running bits and ``STATUS.started``.
+- A removal after a ``GROUP`` write was awaited while an offer waited at the
+  port with ``tap_ready`` low. Removals queue behind the offer at the port
+  (Interface, Tap-update port).
+- A read soon after ``core_clk`` restarted came back with status 4. The node
+  answers status 4 to a packet in the first 3 ring cycles after the core
+  reset ends (Interface, Where requests meet), so the
+  read now waits for that.
+- A group read after a soft reset found a group placed, because the
+  equalizer model had taken new offers with ``tap_ready`` high. The runs now
+  hold ``tap_ready`` high only through the soft reset itself.
+- One ring offset scheduled a negative delay, which stopped Verilator. The
+  ring sweep now starts one ring cycle before the header, and the task fails
+  if an offset lies before the packet was sent.
+
 Damaged inputs
 --------------
 
