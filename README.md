@@ -108,14 +108,18 @@ its commit message. Coverage runs in CI.
 
 ## Open items
 
-- `flow/eco_finish.tcl` repeats about 30 lines of `flow/final.tcl` (fill,
-  database, DEF, netlist and SPEF writing) and 7 lines of report calls of
-  `flow/grt.tcl`; the same lines stood in `flow/eco.tcl` before they moved.
-  Sharing them means editing stage inputs whose change reruns the final and
-  ECO stages (about two hours), so it waits for the next change to those
-  stages.
+- The report calls of `flow/place.tcl` and `flow/grt.tcl` have the shape of
+  the shared `report_stage` of `flow/outputs.tcl` with other report names.
+  They were left as they are, since editing them reruns every stage from
+  placement.
 - Three mutants survive; doc/verification.rst gives the argument for each.
-  The reset tests that the testbench does not cover are listed there too.
+  Two reset cases are reached only in part (a ring request against a soft
+  reset or resync at its hand-over, and a running core that sees the ring
+  alone enter reset), with the reasons in doc/verification.rst, Reset tests.
+- The interface does not give the time in which the ring node hands a
+  request to the core. A request 0 to 2 idle nibbles behind a `COMMAND` or
+  `CONTROL` write gets status 2 (busy) and with 3 or more is accepted; the
+  testbench allows both (runs/reset_tests.rst).
 - A ring packet cut short after its hop count escapes the CRC-8 check once
   in 256 cuts (specification, Register ring).
 - At the global route of `route-2`, 1,836 of 2,358 hold buffers sit on
