@@ -212,6 +212,15 @@ macros rest on their typical-only model and are estimates.
      -
      - DEF equal to ``eco-8``'s final stage
      - drop estimate VDD 1.35%, VSS 1.94%; see :doc:`drop_estimate`
+   * - ``eco-9``
+     - c2b9da0, flow a8e6cad
+     - ECO stage on ``final-drop``, the fill and write lines shared
+     - met
+     - 0
+     - met
+     -
+     - 0 router
+     - DEF and netlist equal to ``eco-8``'s; see :doc:`release_1_3`
 
 The records are :doc:`first_synthesis` (``synth-r16`` and ``synth-r8``),
 :doc:`first_placement` (``place-1`` and ``place-2``), :doc:`clock_trees`
