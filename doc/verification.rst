@@ -18,7 +18,7 @@ around each, and checks the first offer, the peak sizes and that no echo
 leaks to other lags. The equalizer then accepts, and the run requires all
 four groups to be placed, at lags 8, 180, 299 or 300, and 518, before it
 checks the coefficients. It passes at RTL (``bench``) and on the final
-netlist (``gatesim``) in sign-off run ``release-1.2``.
+netlist (``gatesim``) in sign-off run ``release-1.3``.
 
 Reset tests
 -----------

@@ -180,4 +180,8 @@ the ``COMMAND`` write. A core that is out of reset while the ring alone
 enters reset with an unacknowledged request is not reached, because
 ``rst_n`` resets every domain. The closest states, and the rule for the
 stale lane entry, are described in Verification (Reset tests).
-Mutants and coverage were not run with the new runs.
+In sign-off run ``release-1.3`` the twelve runs passed at RTL and on both
+netlists (``gatesim`` 24 of 24), coverage stayed at 99.2% of lines and 98.7%
+of branches, and the mutants at 29 of 30 and 18 of 20 with the same three
+survivors, so the new runs killed no further mutant
+(:doc:`release_1_3`).

@@ -221,13 +221,22 @@ macros rest on their typical-only model and are estimates.
      -
      - 0 router
      - DEF and netlist equal to ``eco-8``'s; see :doc:`release_1_3`
+   * - ``release-1.3``
+     - c2b9da0, 252de5a
+     - whole ``make signoff`` from a clean checkout, ``eco-8``'s database rebuilt
+     - +13.2 (coupled +5.7)
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0 router, 0 deck, 0 opens
+     - 74,670 cells, 10,766 um2 of cells, 57.9%
 
 The records are :doc:`first_synthesis` (``synth-r16`` and ``synth-r8``),
 :doc:`first_placement` (``place-1`` and ``place-2``), :doc:`clock_trees`
 (``cts-a`` to ``cts-c``), :doc:`first_route` and :doc:`first_signoff`
 (``route-1``), :doc:`second_route` (``route-2`` and its ECO runs), :doc:`release_1_0`, :doc:`third_route` (``eco-5``, ``route-3``,
-``eco-6`` to ``eco-8``, ``reroute-a`` and ``reroute-b``), :doc:`release_1_1`
-and :doc:`release_1_2`. The final stage's drop estimate (``drop-probe`` and
+``eco-6`` to ``eco-8``, ``reroute-a`` and ``reroute-b``), :doc:`release_1_1`,
+:doc:`release_1_2` and :doc:`release_1_3` (``eco-9`` and ``release-1.3``). The final stage's drop estimate (``drop-probe`` and
 ``final-drop``) is in :doc:`drop_estimate`. Timing from ``route-1`` on is on extracted
 parasitics with propagated clocks.
 

@@ -11,53 +11,56 @@ project's own Yosys and OpenROAD flow driven by make.
 
 ![routed layout: registers coloured by unit, logic grey, macros black](runs/route.png)
 
-The block is signed off: run `release-1.2`, the sign-off of the database of
-run `eco-8` (the ECO stage of `flow/eco.tcl` on the routed database of
-`route-3`), gave SIGNOFF PASS with 27 checks passed and seven not applicable
-(lock, frozen, antenna, rebuilt, levels, faults, record), and every one of
-the project's own checks passes, setup with every reserved M7 track wired
-included (+5.7 ps) and the starting utilization (49.96% against 50%). Its
-figures were recorded by `signoff run --record` from a clean checkout of
-commit daafec7, and `make signoff SIGNOFF_FLAGS=--release` ran from a clean
-checkout of commit 0445753 (tag `v1.2`); the record is
-[runs/release_1_2.rst](runs/release_1_2.rst). RTL freeze is declared at
-commit c2b9da0.
+The block is signed off: run `release-1.3`, a whole `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 252de5a (tag
+`v1.3`) with an empty build folder, rebuilt every stage and gave SIGNOFF PASS
+with 28 checks passed (the record compared) and six not applicable (lock,
+frozen, antenna, rebuilt, levels, faults), and every one of the project's
+own checks passed, the full reset sweeps, setup with every reserved M7 track
+wired (+5.7 ps) and the starting utilization (49.96% against 50%) among
+them. The lock check passed from a checkout beside the lock. The rebuilt
+database is that of run `eco-8` (the ECO stage of `flow/eco.tcl` on the
+routed database of `route-3`), equal in DEF and netlist to the one of
+`release-1.2`, and every figure equals that release's record
+(`runs/signoff.csv`). The record is
+[runs/release_1_3.rst](runs/release_1_3.rst). RTL freeze is declared at
+commit c2b9da0, and no functional ECO followed it.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| setup, both modes, SS 0.63 V 100 C, 5% OCV | met | +13.2 ps in `func` at SS (TT +166 ps, FF +231 ps); `shift` +6.6 ns | `release-1.2`, sign-off |
-| hold, both modes, SS, TT and FF | met | +5.0 ps at FF, +8.1 ps at TT, +14.5 ps at SS, both modes | `release-1.2`, sign-off |
-| setup with every reserved M7 track wired, coupling doubled | met | +5.7 ps | `release-1.2`, `make coupling` |
-| per-lane capture clock spread | at most 20 ps | 3.2 to 12.2 ps | `release-1.2`, own check |
-| per-lane insertion from the pin | at most 150 ps | 115.5 to 127.6 ps | `release-1.2`, own check |
-| lane port skew | at most 60 ps | 18.0 to 24.5 ps at SS | `release-1.2`, sign-off |
-| core_clk skew | at most 80 ps | 54.1 ps over all 8,375 sinks | `release-1.2`, own check |
-| core_clk insertion | at most 350 ps | 308.5 ps | `release-1.2`, own check |
-| clock slew | at most 60 ps at TT | 29.3 ps | `release-1.2`, sign-off |
-| slew | at most 320 ps | 261.9 ps at SS, no pin over | `release-1.2`, sign-off |
-| SLVT share | at most 28% of cells | 6.2% | `release-1.2`, own check |
-| outline | rectangle 1.25:1, long side west, at most 22,644 um2 | die 134.592 x 168.240 um, 1.2500 | `release-1.2`, own check and sign-off |
-| starting utilization | 50% | 49.96% at floorplan, 57.9% routed | `release-1.2`, own check and sign-off |
-| pins | west lanes and tap port, north ring, south clock, reset, scan | as specified | `release-1.2`, own check |
-| routing layers | M1 to M7 signals, M8 and M9 supplies | met; 3.0 mm of M7 wire; 0 open nets | `release-1.2`, sign-off |
-| reserved M7 tracks | no block shape on every third track | none in the routed database or in the abstract, placed and mirrored | `release-1.2`, own check |
-| DRC | no class beyond a stock block's | 0 markers judged, 0 router violations | `release-1.2`, sign-off |
-| static IR drop | 3% per rail, 2.0 mW per SRAM | VDD 0.79%, VSS 1.04%, with the Liberty's 7.9 mW per macro (estimate) | `release-1.2`, sign-off |
-| power | | 101.2 mW on the sustained workload at TT, 62.9 mW of it in the macros (estimate) | `release-1.2`, sign-off |
-| RTL comparison | every register and macro input | 7 of 7 items; 16 of 33,609 points on random runs | `release-1.2`, sign-off |
-| throughput | at least 15.8 lag updates per cycle | 15.977 | `release-1.2`, bench `workload` |
-| size | about 50,000 cells, at most 100,000 | 66,290 cells synthesized, 74,670 placed | `release-1.2`, sign-off |
-| coverage | 90% of lines and branches | 99.2% lines, 98.7% branches | `release-1.2`, sign-off |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `release-1.2`, sign-off |
+| setup, both modes, SS 0.63 V 100 C, 5% OCV | met | +13.2 ps in `func` at SS (TT +166 ps, FF +231 ps); `shift` +6.6 ns | `release-1.3`, sign-off |
+| hold, both modes, SS, TT and FF | met | +5.0 ps at FF, +8.1 ps at TT, +14.5 ps at SS, both modes | `release-1.3`, sign-off |
+| setup with every reserved M7 track wired, coupling doubled | met | +5.7 ps | `release-1.3`, `make coupling` |
+| per-lane capture clock spread | at most 20 ps | 3.2 to 12.2 ps | `release-1.3`, own check |
+| per-lane insertion from the pin | at most 150 ps | 115.5 to 127.6 ps | `release-1.3`, own check |
+| lane port skew | at most 60 ps | 18.0 to 24.5 ps at SS | `release-1.3`, sign-off |
+| core_clk skew | at most 80 ps | 54.1 ps over all 8,375 sinks | `release-1.3`, own check |
+| core_clk insertion | at most 350 ps | 308.5 ps | `release-1.3`, own check |
+| clock slew | at most 60 ps at TT | 29.3 ps | `release-1.3`, sign-off |
+| slew | at most 320 ps | 261.9 ps at SS, no pin over | `release-1.3`, sign-off |
+| SLVT share | at most 28% of cells | 6.2% | `release-1.3`, own check |
+| outline | rectangle 1.25:1, long side west, at most 22,644 um2 | die 134.592 x 168.240 um, 1.2500 | `release-1.3`, own check and sign-off |
+| starting utilization | 50% | 49.96% at floorplan, 57.9% routed | `release-1.3`, own check and sign-off |
+| pins | west lanes and tap port, north ring, south clock, reset, scan | as specified | `release-1.3`, own check |
+| routing layers | M1 to M7 signals, M8 and M9 supplies | met; 3.0 mm of M7 wire; 0 open nets | `release-1.3`, sign-off |
+| reserved M7 tracks | no block shape on every third track | none in the routed database or in the abstract, placed and mirrored | `release-1.3`, own check |
+| DRC | no class beyond a stock block's | 0 markers judged, 0 router violations | `release-1.3`, sign-off |
+| static IR drop | 3% per rail, 2.0 mW per SRAM | VDD 0.79%, VSS 1.04%, with the Liberty's 7.9 mW per macro (estimate) | `release-1.3`, sign-off |
+| power | | 101.2 mW on the sustained workload at TT, 62.9 mW of it in the macros (estimate) | `release-1.3`, sign-off |
+| RTL comparison | every register and macro input | 7 of 7 items; 16 of 33,609 points on random runs | `release-1.3`, sign-off |
+| throughput | at least 15.8 lag updates per cycle | 15.977 | `release-1.3`, bench `workload` |
+| size | about 50,000 cells, at most 100,000 | 66,290 cells synthesized, 74,670 placed | `release-1.3`, sign-off |
+| coverage | 90% of lines and branches | 99.2% lines, 98.7% branches | `release-1.3`, sign-off |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `release-1.3`, sign-off |
 
 The run names are those of `runs/runs.rst`. Timing that involves the macros
 rests on their typical-only Liberty model and is an estimate. The block is
 flat, so flat timing across a hierarchy does not apply to it. The testbench's
 reflective channel places all four groups (run `reflections`, lines 1575 to
-1627 of the testbench) at RTL and on the final netlist (`gatesim` 20 of 20)
-in `release-1.2`; see doc/verification.rst.
+1627 of the testbench) at RTL and on the final netlist (`gatesim` 24 of 24)
+in `release-1.3`; see doc/verification.rst.
 
 ## Building and testing
 
@@ -120,6 +123,10 @@ its commit message. Coverage runs in CI.
   request to the core. A request 0 to 2 idle nibbles behind a `COMMAND` or
   `CONTROL` write gets status 2 (busy) and with 3 or more is accepted; the
   testbench allows both (runs/reset_tests.rst).
+- The new reset tasks of the testbench repeat their setup in several places
+  (`random_core_alone` and `random_ring_alone` share most of their lines,
+  as `duplicates` reports). They were left as released, since a change
+  would have to be run again through the mutants and the gate-level runs.
 - A ring packet cut short after its hop count escapes the CRC-8 check once
   in 256 cuts (specification, Register ring).
 - At the global route of `route-2`, 1,836 of 2,358 hold buffers sit on
