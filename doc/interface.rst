@@ -286,8 +286,34 @@ handshake. A read request is acknowledged as soon as the core has taken the
 address, and the read is served later. A collect returns the data of the most
 recent read request once it has been served, and returns it again on every
 later collect until the next read request is accepted. Register reads are
-served within a few core cycles. Profile reads are served at the next sweep
-boundary, as described under Profile read-out.
+served in the cycle after the request reaches the core. Profile reads are
+served at the next sweep boundary, as described under Profile read-out.
+
+A node holds one write or read request at a time. The core toggles the
+acknowledge, and for a register read also the done flag, at most 4
+``core_clk`` cycles after the request toggles, which is within one
+``ring_clk`` cycle. Both cross back through a two-flop synchronizer and an
+edge detector, so the node stays busy for 3 ``ring_clk`` cycles after the
+status nibble of a request that it accepted. Counted from that status
+nibble, the outcome of the next packet that the node takes depends on the
+nibbles before its header, idle or of packets for other nodes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nibbles between
+     - write or read request, any address
+     - collect after a register read
+   * - 0 to 2
+     - status 2, nothing is done
+     - status 3, data and tag unchanged
+   * - 3 or more
+     - handled normally
+     - status 1 with the data and tag
+
+The spacing rests on the ``ring_clk`` period being longer than 4
+``core_clk`` periods plus the synchronizer's setup, as at the specified
+10 ns and 0.941 ns. A faster ring clock would need a longer spacing.
 
 The node treats the core as in reset from the moment the core reset is
 asserted until 3 ``ring_clk`` cycles after it ends. A write or read request
@@ -360,11 +386,12 @@ no effect. The tag of a register read is 0.
 accumulator sets, so that a whole profile can be read from one dwell.
 ``step`` is the LMS step in coefficient units, and 0 stops adaptation.
 ``dwell`` is n in a dwell length of 2^n sweeps. A new value applies from
-the next sweep that starts.
+the next sweep that starts 2 or more core cycles after the write is acted on.
+A sweep that starts 1 core cycle after it may still use the old value.
 
 ``STATUS`` fields: [3:0] lanes running as seen by the core, [4] ``started``
-(the core has assembled an aligned start word since the last reset or
-resync), [5] ``history_full``, [6] ``misaligned`` and [7] ``overflow`` (both
+(the core has assembled an aligned start word since the last ``rst_n`` or
+resync; a soft reset keeps the lanes' alignment and this bit), [5] ``history_full``, [6] ``misaligned`` and [7] ``overflow`` (both
 sticky until the next ``rst_n``, soft reset or resync), [11:8] groups placed,
 [12] ``offered`` (``tap_valid``), [13] ``sweeping``.
 
@@ -373,6 +400,8 @@ with both coefficients zero. A lag outside 8 to 518 makes the whole write
 ignored. A write with ``placed`` 0 clears the group and its coefficients. A
 write of ``COEF0[g]`` or ``COEF1[g]`` sets the coefficient, whether or not the
 group is placed, and takes precedence over an LMS update in the same cycle.
+A ``COEF`` write in the cycle in which an update of its group is accepted
+has no effect, because the placement clears both coefficients.
 
 Echo canceller
 --------------
@@ -428,7 +457,12 @@ L = P otherwise (P = 8 has no lower neighbour). Excluded lags still count as
 neighbours. After the last sweep the sets are swapped, ``GENERATION``
 increases by one, and, if a group is not placed, the update is offered for
 the lowest such group. With four groups placed, no update is offered and
-profiling goes on.
+profiling goes on. A group can be placed by a ``GROUP`` write after its lags
+have been compared, during the last sweep or while the update waits behind a
+removal. When the update is about to be offered, P is checked once more
+against the lags L_g-1 to L_g+2 of every group placed then, including a
+``GROUP`` write that takes effect in that cycle, and if it falls within them
+the update is dropped as when no group is free.
 
 Profile read-out
 ----------------
@@ -468,6 +502,21 @@ Where requests meet
      - ``tap_valid`` falls in the next cycle and the offer is dropped, groups, coefficients, history, sweeps and dwell are cleared, and removals of all four groups are queued
    * - resync with an update offered
      - the offer stays, and the history refills before the next sweep
+   * - resync while the history is full
+     - ``history_full`` falls, and no sweep starts until the history holds 10
+       words from the new start word on. A sweep already running completes
+   * - ``GROUP[g]`` write with ``placed`` 0 in the cycle in which the pick of a dwell finishes
+     - the removal of group g is offered first, and the update, which may be
+       for group g, follows its acceptance
+   * - ``GROUP[h]`` write with ``placed`` 1 during the last sweep, or while the pick waits behind a removal
+     - group h is placed at once. If the peak lies within L_h-1 to L_h+2 the
+       update is dropped, otherwise it is offered as usual
+   * - ``COEF`` write of group g in the cycle an update of group g is accepted
+     - the write has no effect, and group g is placed with both coefficients zero
+   * - ``hold`` written to 1 during the last sweep of a dwell
+     - that sweep still swaps, and no later sweep swaps while ``hold`` is 1
+   * - soft reset after a start word
+     - ``STATUS.started`` stays 1, because the lanes keep their alignment
    * - ring write or read request in the first ring cycle after the ring reset ends
      - dropped at that node, which passes nothing until ``ring_in`` has been idle for 19 nibbles. A request after that is handled normally, with status 4 while the core is still seen in reset
    * - ring packet in the first 3 ring cycles after the core reset ends
