@@ -16,7 +16,7 @@ TIME := /usr/bin/time -f "stage time %e s, peak memory %M kB"
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
 TOOLS := $(shell $(YOSYS) -V 2>/dev/null) $(shell openroad -version 2>/dev/null) $(PLATFORM_DIR)
 
-.PHONY: all synth floorplan pdn scan place side cts grt route final eco gds views coupling signoff check-floorplan check-floorplan-fails FORCE
+.PHONY: all synth floorplan pdn scan place side cts grt route final eco patched gds views coupling signoff check-floorplan check-floorplan-fails FORCE
 .DELETE_ON_ERROR:
 
 all: gds views
@@ -94,6 +94,29 @@ $(BUILD)/6_1_eco.odb: $(BUILD)/6_final.odb
 $(BUILD)/%.odb: $(BUILD)/%.stamp
 	$(TIME) $(OPENROAD) flow/$(lastword $(subst _, ,$*)).tcl > $(LOGS)/$*.log 2>&1 || (tail -20 $(LOGS)/$*.log; exit 1)
 	@tail -1 $(LOGS)/$*.log
+
+# functional ECO sources
+# The frozen RTL and testbench are copied with the patches in eco/ applied,
+# and the copy's design.json names its own files. A patch that does not
+# apply exactly, with no fuzz, stops the build.
+PATCHED := build/patched
+PATCHES := eco/rtl.patch eco/tb.patch
+patched: $(PATCHED)/design.json
+
+$(PATCHED).stamp: $(sort $(wildcard rtl/* tb/*)) design.json $(PATCHES) scripts/patched_design.py FORCE
+	$(stamp)
+
+$(PATCHED)/design.json: $(PATCHED).stamp
+	@rm -rf $(PATCHED) $(PATCHED).new
+	@mkdir -p $(PATCHED).new
+	cp -r rtl tb design.json $(PATCHED).new/
+	@for file in $(PATCHES); do \
+	  echo "applying $$file"; \
+	  patch -d $(PATCHED).new -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$file || \
+	    { echo "patched: $$file does not apply"; exit 1; }; \
+	done
+	python3 scripts/patched_design.py $(PATCHED).new $(PATCHED)
+	mv $(PATCHED).new $(PATCHED)
 
 # GDS streamed by KLayout from the final DEF
 PYTHON_EXE ?= /opt/eda/bin/python
