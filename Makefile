@@ -16,7 +16,7 @@ TIME := /usr/bin/time -f "stage time %e s, peak memory %M kB"
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
 TOOLS := $(shell $(YOSYS) -V 2>/dev/null) $(shell openroad -version 2>/dev/null) $(PLATFORM_DIR)
 
-.PHONY: all synth floorplan pdn scan place side cts grt route final eco patched gds views coupling signoff check-floorplan check-floorplan-fails FORCE
+.PHONY: all synth floorplan pdn scan place side cts grt route final eco patched patched-synth gds views coupling signoff check-floorplan check-floorplan-fails FORCE
 .DELETE_ON_ERROR:
 
 all: gds views
@@ -117,6 +117,18 @@ $(PATCHED)/design.json: $(PATCHED).stamp
 	done
 	python3 scripts/patched_design.py $(PATCHED).new $(PATCHED)
 	mv $(PATCHED).new $(PATCHED)
+
+# synthesis of the patched RTL by the frozen script
+patched-synth: $(BUILD)/patched/1_synth.v
+
+$(BUILD)/patched/1_synth.stamp: $(PATCHED).stamp flow/synth.tcl flow/settings.tcl flow/clock_gate_map.v FORCE
+	@mkdir -p $(@D)
+	$(stamp)
+
+$(BUILD)/patched/1_synth.v: $(BUILD)/patched/1_synth.stamp | $(PATCHED)/design.json
+	BUILD_DIR=$(@D) RTL_FILES="$$(ls $(PATCHED)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
+	  $(TIME) $(YOSYS) -c flow/synth.tcl > $(LOGS)/patched_1_synth.log 2>&1 || (tail -20 $(LOGS)/patched_1_synth.log; exit 1)
+	@tail -1 $(LOGS)/patched_1_synth.log
 
 # GDS streamed by KLayout from the final DEF
 PYTHON_EXE ?= /opt/eda/bin/python
