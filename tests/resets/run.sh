@@ -1,10 +1,11 @@
 #!/bin/bash
-# usage: tests/resets/run.sh [--work DIR] [--rtl DIR] [--seeds N] [--build-only] [-- PLUSARGS]
+# usage: tests/resets/run.sh [--work DIR] [--design FILE] [--rtl DIR] [--seeds N] [--build-only] [-- PLUSARGS]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 work=build/resets
+design=design.json
 rtl=rtl
 seeds=3
 build_only=0
@@ -12,11 +13,12 @@ extra=()
 while [ $# -gt 0 ]; do
   case $1 in
     --work) work=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     --rtl) rtl=$2; shift 2 ;;
     --seeds) seeds=$2; shift 2 ;;
     --build-only) build_only=1; shift ;;
     --) shift; extra=("$@"); break ;;
-    *) echo "usage: $0 [--work DIR] [--rtl DIR] [--seeds N] [--build-only] [-- PLUSARGS]"; exit 2 ;;
+    *) echo "usage: $0 [--work DIR] [--design FILE] [--rtl DIR] [--seeds N] [--build-only] [-- PLUSARGS]"; exit 2 ;;
   esac
 done
 
@@ -33,23 +35,28 @@ work=$(cd "$work" && pwd)
 start=$(date +%s)
 
 # the sources and their order come from design.json
+[ -f "$design" ] || fail "$design not found"
 mapfile -t sources < <(python3 -c '
 import json, sys
-design = json.load(open("design.json"))
-rtl = sys.argv[1]
+design = json.load(open(sys.argv[1]))
+rtl = sys.argv[2]
 for name in design["files"]:
-    print(name.replace("rtl/", rtl + "/", 1))
+    print(name.replace("rtl/", rtl + "/", 1) if name.startswith("rtl/") else name)
 for name in design["bench"]["files"]:
     print(name)
-' "$rtl")
+' "$design" "$rtl")
+[ ${#sources[@]} -gt 0 ] || fail "no sources in $design"
+includes=()
 for file in "${sources[@]}"; do
   [ -f "$file" ] || fail "$file not found"
+  folder=$(dirname "$file")
+  [[ " ${includes[*]} " == *" -I$folder "* ]] || includes+=("-I$folder")
 done
 
 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$work/obj" --cc --main --exe \
   --prefix Vbench --top-module reflection_profiler_tb -o bench --x-initial unique --x-assign unique \
-  --output-groups 4 --output-split-cfuncs 1000 -Itb -I"$rtl" -I. "${sources[@]}" \
+  --output-groups 4 --output-split-cfuncs 1000 "${includes[@]}" -I. "${sources[@]}" \
   --build -j 4 > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; fail "build failed, see $work/build.log"; }
 [ -x "$work/obj/bench" ] || fail "no bench binary in $work/obj"
 if [ $build_only -eq 1 ]; then
