@@ -16,7 +16,7 @@ TIME := /usr/bin/time -f "stage time %e s, peak memory %M kB"
 FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
 TOOLS := $(shell $(YOSYS) -V 2>/dev/null) $(shell openroad -version 2>/dev/null) $(PLATFORM_DIR)
 
-.PHONY: all synth floorplan pdn scan place side cts grt route final eco patched patched-synth gds views coupling signoff check-floorplan check-floorplan-fails FORCE
+.PHONY: all synth floorplan pdn scan place side cts grt route final eco functional patched patched-synth gds views coupling signoff check-floorplan check-floorplan-fails FORCE
 .DELETE_ON_ERROR:
 
 all: gds views
@@ -32,9 +32,11 @@ grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 final: $(BUILD)/6_final.odb
 eco: $(BUILD)/6_1_eco.odb
+functional: $(BUILD)/6_2_functional.odb
 
-# The ECO stage's database is the one signed off and handed off.
-FINAL := 6_1_eco
+# The functional ECO's database, on top of the frozen ECO stage, is the one
+# signed off and handed off.
+FINAL := 6_2_functional
 gds: $(BUILD)/$(FINAL).gds
 
 # Stages rebuild on the content of their inputs, never on dates, because the
@@ -69,11 +71,13 @@ $(BUILD)/6_final.stamp: $(BUILD)/5_2_route.stamp flow/final.tcl flow/outputs.tcl
 	$(stamp)
 $(BUILD)/6_1_eco.stamp: $(BUILD)/6_final.stamp flow/eco.tcl flow/eco_finish.tcl flow/outputs.tcl flow/extract.tcl flow/coupled_spef.tcl flow/coupling_spef.py $(FLOW_COMMON) FORCE
 	$(stamp)
+$(BUILD)/6_2_functional.stamp: $(BUILD)/6_1_eco.stamp flow/functional.tcl flow/outputs.tcl flow/extract.tcl $(BUILD)/patched/1_synth.stamp $(FLOW_COMMON) FORCE
+	$(stamp)
 $(BUILD)/6_gds.stamp: $(BUILD)/6_final.stamp flow/gds.py FORCE
 	$(stamp)
-$(BUILD)/6_coupling.stamp: $(BUILD)/$(FINAL).stamp flow/coupling.tcl flow/coupled_spef.tcl flow/coupling_spef.py $(FLOW_COMMON) FORCE
+$(BUILD)/6_coupling.stamp: $(BUILD)/$(FINAL).stamp flow/final_stage.tcl flow/coupling.tcl flow/coupled_spef.tcl flow/coupling_spef.py $(FLOW_COMMON) FORCE
 	$(stamp)
-$(BUILD)/views.stamp: $(BUILD)/$(FINAL).stamp flow/views.tcl flow/abstract.tcl constraints/shift.sdc FORCE
+$(BUILD)/views.stamp: $(BUILD)/$(FINAL).stamp flow/final_stage.tcl flow/views.tcl flow/abstract.tcl constraints/shift.sdc FORCE
 	$(stamp)
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
@@ -90,6 +94,7 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb
 $(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb
 $(BUILD)/6_1_eco.odb: $(BUILD)/6_final.odb
+$(BUILD)/6_2_functional.odb: $(BUILD)/6_1_eco.odb $(BUILD)/patched/1_synth.v
 
 $(BUILD)/%.odb: $(BUILD)/%.stamp
 	$(TIME) $(OPENROAD) flow/$(lastword $(subst _, ,$*)).tcl > $(LOGS)/$*.log 2>&1 || (tail -20 $(LOGS)/$*.log; exit 1)
@@ -140,17 +145,23 @@ $(BUILD)/6_1_eco.gds: $(BUILD)/6_gds.stamp $(BUILD)/6_1_eco.stamp $(BUILD)/6_1_e
 	$(TIME) $(PYTHON_EXE) flow/gds.py $(BUILD)/6_1_eco.def $@ > $(LOGS)/6_1_eco_gds.log 2>&1 || (tail -20 $(LOGS)/6_1_eco_gds.log; exit 1)
 	@tail -1 $(LOGS)/6_1_eco_gds.log
 
+$(BUILD)/6_2_functional.gds: $(BUILD)/6_gds.stamp $(BUILD)/6_2_functional.stamp $(BUILD)/6_2_functional.odb
+	$(TIME) $(PYTHON_EXE) flow/gds.py $(BUILD)/6_2_functional.def $@ > $(LOGS)/6_2_functional_gds.log 2>&1 || (tail -20 $(LOGS)/6_2_functional_gds.log; exit 1)
+	@tail -1 $(LOGS)/6_2_functional_gds.log
+
 # hand-off views, one corner a session, and the abstract
+# The view and coupling scripts read the final stage from flow/settings.tcl,
+# which stays as frozen, so they run under flow/final_stage.tcl with FINAL.
 VIEWS := $(BUILD)/views/reflection_profiler.lef $(foreach corner,SS TT FF,$(BUILD)/views/reflection_profiler_$(corner).lib) \
   $(BUILD)/views/reflection_profiler_func.sdc $(BUILD)/views/reflection_profiler_shift.sdc
 views: $(VIEWS)
 $(VIEWS) &: $(BUILD)/views.stamp $(BUILD)/$(FINAL).odb
 	@mkdir -p $(BUILD)/views
 	for corner in SS TT FF; do \
-	  VIEW_CORNER=$$corner VIEW_MODE=func $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || \
+	  VIEW_CORNER=$$corner VIEW_MODE=func FINAL_STAGE=$(FINAL) FINAL_SCRIPT=flow/views.tcl $(OPENROAD) flow/final_stage.tcl > $(LOGS)/views_$$corner.log 2>&1 || \
 	    { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
-	VIEW_CORNER=SS VIEW_MODE=shift $(OPENROAD) flow/views.tcl > $(LOGS)/views_shift.log 2>&1 || \
+	VIEW_CORNER=SS VIEW_MODE=shift FINAL_STAGE=$(FINAL) FINAL_SCRIPT=flow/views.tcl $(OPENROAD) flow/final_stage.tcl > $(LOGS)/views_shift.log 2>&1 || \
 	  { tail -20 $(LOGS)/views_shift.log; exit 1; }
 	ABSTRACT_DB=$(BUILD)/$(FINAL).odb ABSTRACT_LEF=$(BUILD)/views/reflection_profiler.lef \
 	  $(OPENROAD) flow/abstract.tcl > $(LOGS)/views_abstract.log 2>&1 || { tail -20 $(LOGS)/views_abstract.log; exit 1; }
@@ -160,27 +171,29 @@ $(VIEWS) &: $(BUILD)/views.stamp $(BUILD)/$(FINAL).odb
 COUPLING := $(BUILD)/reports/6_coupling_slack.txt
 coupling: $(COUPLING)
 $(COUPLING): $(BUILD)/6_coupling.stamp $(BUILD)/$(FINAL).odb
-	$(TIME) $(OPENROAD) flow/coupling.tcl > $(LOGS)/6_coupling.log 2>&1 || (tail -20 $(LOGS)/6_coupling.log; exit 1)
+	FINAL_STAGE=$(FINAL) FINAL_SCRIPT=flow/coupling.tcl $(TIME) $(OPENROAD) flow/final_stage.tcl > $(LOGS)/6_coupling.log 2>&1 || (tail -20 $(LOGS)/6_coupling.log; exit 1)
 	@grep "coupled setup" $(LOGS)/6_coupling.log
 
 # own layout and clock checks on the routed database, and once on damaged copies
 .PHONY: check-layout check-layout-fails
+LAYOUT_INPUTS := --db $(BUILD)/$(FINAL).odb --spef $(BUILD)/$(FINAL).spef
 check-layout: $(BUILD)/$(FINAL).odb $(BUILD)/views/reflection_profiler.lef
-	tests/layout/run.sh
+	tests/layout/run.sh $(LAYOUT_INPUTS)
 
 check-layout-fails: $(BUILD)/$(FINAL).odb $(BUILD)/views/reflection_profiler.lef
-	tests/layout/broken.sh
+	tests/layout/broken.sh $(LAYOUT_INPUTS)
 
-# whole sign-off: the command, then the project's own checks; SIGNOFF_FLAGS=--record
+# whole sign-off of the functional ECO: the command, then the project's own
+# checks on the patched sources and the final database; SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/signoff.csv
-signoff: gds views
+signoff: patched patched-synth gds views
 	@status=0; \
-	signoff run signoff/reflection_profiler.toml -D final=$(FINAL) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/eco/reflection_profiler.toml -D final=$(FINAL) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory coupling || status=1; \
 	tests/scan/run.sh $(BUILD)/$(FINAL).v $(BUILD)/scan_chains_cts.txt || status=1; \
-	tests/fourstate/run.sh || status=1; \
-	tests/resets/run.sh || status=1; \
-	tests/layout/run.sh || status=1; \
+	tests/fourstate/run.sh --rtl $(PATCHED)/rtl || status=1; \
+	tests/resets/run.sh --design $(PATCHED)/design.json || status=1; \
+	tests/layout/run.sh $(LAYOUT_INPUTS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; \
 	exit $$status
 
@@ -226,7 +239,7 @@ resets-fails:
 .PHONY: integration-tables
 integration-tables: $(VIEWS)
 	@test -n "$(RUN)" || { echo "integration-tables: set RUN to the run's name in runs/runs.rst"; exit 1; }
-	tests/layout/run.sh --work $(BUILD)/layout || echo "integration-tables: layout checks failed, the tables show the misses"
+	tests/layout/run.sh $(LAYOUT_INPUTS) --work $(BUILD)/layout || echo "integration-tables: layout checks failed, the tables show the misses"
 	python3 scripts/integration_tables.py --run $(RUN) --clocks $(BUILD)/layout/check_clocks.log \
 	  --ss $(BUILD)/views/reflection_profiler_SS.lib --ff $(BUILD)/views/reflection_profiler_FF.lib \
 	  --chains $(BUILD)/scan_chains_cts.txt --update doc/integration.rst

@@ -1,0 +1,1 @@
+error "functional.tcl: not written yet"
