@@ -71,13 +71,16 @@ needs for its sign-off checks.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command of CI: lock, design, bench, coverage and mutant checks beside the flow through placement, the floorplan check and its damaged-input run, and `signoff run --early` on the placed database |
-| `make` | the flow to GDS and the hand-off views under `build/reflection_profiler/`; the ECO stage's database (`6_1_eco`) is the one signed off and handed off |
+| `bash .ci/run` | the test command of CI: lock, design, bench, coverage and mutant checks of the functional ECO on the patched sources beside the flow through placement, the floorplan check and its damaged-input run, and `signoff run --early` on the placed database |
+| `make` | the flow to GDS and the hand-off views under `build/reflection_profiler/`; the functional ECO's database (`6_2_functional`) is the one signed off and handed off |
 | `make place`, `make cts`, `make route`, `make final`, `make eco` | the flow up to a stage; each stage writes its database, and the ECO stage repairs slew, setup and hold on the routed one and routes only the nets it touched, then, in a session of its own (`flow/eco_finish.tcl`), routes again the nets that the router's remaining markers name |
-| `make views` | GDS, LEF abstract, Liberty at SS, TT and FF (one session each, from constraints without port drivers), netlist, SPEF and the SDC of each mode, from the ECO stage's database, in `build/reflection_profiler/views/` |
+| `make patched` | the RTL and testbench with `eco/rtl.patch` and `eco/tb.patch` applied, in `build/patched/`, with a `design.json` that names the copies; a patch that does not apply exactly stops it |
+| `make patched-synth` | synthesis of the patched RTL by `flow/synth.tcl` into `build/reflection_profiler/patched/1_synth.v` |
+| `make functional` | the functional ECO (`flow/functional.tcl`) on the database of `make eco` and the patched synthesis |
+| `make views` | GDS, LEF abstract, Liberty at SS, TT and FF (one session each, from constraints without port drivers), netlist, SPEF and the SDC of each mode, from the functional ECO's database, in `build/reflection_profiler/views/` |
 | `make integration-tables RUN=name` | the clock, port and scan tables of `doc/integration.rst` from the views and the own clock checks |
 | `make coupling` | setup at SS with a wire on every reserved M7 track and its coupling doubled |
-| `make signoff` | the whole flow, `signoff run signoff/reflection_profiler.toml -D final=6_1_eco`, the coupling stage, and the own checks below |
+| `make signoff` | the whole flow, `signoff run signoff/eco/reflection_profiler.toml -D final=6_2_functional`, the coupling stage, and the own checks below on the patched sources and the functional ECO's database |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `tests/layout/run.sh` | own checks on the routed database: lane capture spread and insertion, core skew and insertion, SLVT share, outline, starting utilization, pin sides and order, reserved M7 tracks in the layout and the abstract; `tests/layout/broken.sh` shows each failing on a damaged input |
 | `tests/fourstate/run.sh` | four-state simulation: no control output unknown after reset, lane clocks starting late |
@@ -99,7 +102,8 @@ content of its inputs changes, not their dates.
 | `constraints/` | `func.sdc` and `shift.sdc`, in ps and fF |
 | `flow/`, `Makefile` | one Tcl script per stage |
 | `scripts/` | floorplan, layout and clock checks, and the layout picture |
-| `signoff/` | sign-off configuration, the specification's locked limits and open items |
+| `eco/` | patches of the functional ECO to the frozen RTL and testbench |
+| `signoff/` | sign-off configuration, the specification's locked limits and open items; `signoff/eco/` holds the functional ECO's |
 | `doc/` | specification, interface, units, integration notes, design review |
 | `runs/` | run table and records |
 
