@@ -71,7 +71,7 @@ $(BUILD)/6_final.stamp: $(BUILD)/5_2_route.stamp flow/final.tcl flow/outputs.tcl
 	$(stamp)
 $(BUILD)/6_1_eco.stamp: $(BUILD)/6_final.stamp flow/eco.tcl flow/eco_finish.tcl flow/outputs.tcl flow/extract.tcl flow/coupled_spef.tcl flow/coupling_spef.py $(FLOW_COMMON) FORCE
 	$(stamp)
-$(BUILD)/6_2_functional.stamp: $(BUILD)/6_1_eco.stamp flow/functional.tcl flow/outputs.tcl flow/extract.tcl $(BUILD)/patched/1_synth.stamp $(FLOW_COMMON) FORCE
+$(BUILD)/6_2_functional.stamp: $(BUILD)/6_1_eco.stamp flow/functional.tcl flow/functional_logic.sv flow/outputs.tcl flow/extract.tcl $(BUILD)/patched/1_synth.stamp $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/6_gds.stamp: $(BUILD)/6_final.stamp flow/gds.py FORCE
 	$(stamp)

@@ -19,8 +19,30 @@ odb = "$build/$final.odb"
 gds = "$build/$final.gds"
 
 # what the functional ECO keeps of 6_1_eco
-# [frozen]
-# start = "$build/6_1_eco.odb"
+[frozen]
+start = "$build/6_1_eco.odb"
+keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["functional_*", "_107858_", "_108810_", "_107862_", "_107866_", "_109638_", "u_history.word_count*", "u_canceller.group_lag*"]
+reason = "the ECO adds the functional_* cells; _107858_ and _108810_ form the update's turn and update_waiting's hold from the queue-empty net, and take it with no removal requested; _107862_ and _107866_ issue the update and take the all-placed net widened by the overlap check; _109638_ holds place_group[1] and takes the issue in place of the turn; the word_count registers take their next state cleared by a resync; the group lag registers, which drive the added input buffers, take the SL flavor of the same footprint"
+layers = ["M8", "M9"]
+
+# the ECO's own targets: new cells in gaps, no cell of the release moved or
+# removed, and only the group lag registers resized
+[[goal]]
+figure = "cells_added"
+max = 360
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 30
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 [[macro]]
 name = "fakeregfile_64x64"
