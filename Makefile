@@ -71,7 +71,7 @@ $(BUILD)/6_final.stamp: $(BUILD)/5_2_route.stamp flow/final.tcl flow/outputs.tcl
 	$(stamp)
 $(BUILD)/6_1_eco.stamp: $(BUILD)/6_final.stamp flow/eco.tcl flow/eco_finish.tcl flow/outputs.tcl flow/extract.tcl flow/coupled_spef.tcl flow/coupling_spef.py $(FLOW_COMMON) FORCE
 	$(stamp)
-$(BUILD)/6_2_functional.stamp: $(BUILD)/6_1_eco.stamp flow/functional.tcl flow/functional_logic.sv flow/outputs.tcl flow/extract.tcl $(BUILD)/patched/1_synth.stamp $(FLOW_COMMON) FORCE
+$(BUILD)/6_2_functional.stamp: $(BUILD)/6_1_eco.stamp eco/rtl.patch flow/functional.tcl flow/functional_logic.sv flow/outputs.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(BUILD)/6_gds.stamp: $(BUILD)/6_final.stamp flow/gds.py FORCE
 	$(stamp)
@@ -94,7 +94,7 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb
 $(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb
 $(BUILD)/6_1_eco.odb: $(BUILD)/6_final.odb
-$(BUILD)/6_2_functional.odb: $(BUILD)/6_1_eco.odb $(BUILD)/patched/1_synth.v
+$(BUILD)/6_2_functional.odb: $(BUILD)/6_1_eco.odb
 
 $(BUILD)/%.odb: $(BUILD)/%.stamp
 	$(TIME) $(OPENROAD) flow/$(lastword $(subst _, ,$*)).tcl > $(LOGS)/$*.log 2>&1 || (tail -20 $(LOGS)/$*.log; exit 1)
@@ -126,7 +126,7 @@ $(PATCHED)/design.json: $(PATCHED).stamp
 # synthesis of the patched RTL by the frozen script
 patched-synth: $(BUILD)/patched/1_synth.v
 
-$(BUILD)/patched/1_synth.stamp: $(PATCHED).stamp flow/synth.tcl flow/settings.tcl flow/clock_gate_map.v FORCE
+$(BUILD)/patched/1_synth.stamp: $(RTL_FILES) eco/rtl.patch flow/synth.tcl flow/settings.tcl flow/clock_gate_map.v FORCE
 	@mkdir -p $(@D)
 	$(stamp)
 
