@@ -2666,6 +2666,29 @@ module reflection_profiler_tb;
     wait_status(SWEEPING, 1'b1);
   endtask
 
+  // A GROUP[1] write is cut by rst_n 1 to last ring cycles into it, with
+  // core_clk or ring_clk stopped after the minimum length, so that domain
+  // stays in reset while the other runs.
+  task automatic group_write_cut(bit stop_core, int last);
+    packet_t sent;
+    int      index;
+    sent = make_packet(WRITE, group_address(1), (32'h1 << 16) | 32'd100);
+    ring_send(sent, index);
+    repeat (random_range(1, last)) @(posedge ring_clk);
+    wait_ns(random_range(0, 9999) / 1000.0);
+    offer_may_drop = 1'b1;
+    fork
+      begin
+        #(40.5);
+        if (stop_core)
+          core_clock_on = 1'b0;
+        else
+          ring_clock_on = 1'b0;
+      end
+    join_none
+    apply_reset(41.0);
+  endtask
+
   // The core clock stops across rst_n in random traffic with a GROUP[1]
   // write in flight. While the core is in reset the lanes see a start gap
   // and take a start word and two more, then continuous words without a gap.
@@ -2681,18 +2704,7 @@ module reflection_profiler_tb;
     ready_mode = READY_ALWAYS;
     gap_percent = 0;
     traffic_on = 1'b0;
-    sent = make_packet(WRITE, group_address(1), (32'h1 << 16) | 32'd100);
-    ring_send(sent, index);
-    repeat (random_range(1, 20)) @(posedge ring_clk);
-    wait_ns(random_range(0, 9999) / 1000.0);
-    offer_may_drop = 1'b1;
-    fork
-      begin
-        #(40.5);
-        core_clock_on = 1'b0;
-      end
-    join_none
-    apply_reset(41.0);
+    group_write_cut(1'b1, 20);
     repeat (20) script.push_back(5'b00000);
     repeat (3) script.push_back(5'b10000);
     repeat (3) script.push_back(5'b00000);
@@ -2741,18 +2753,7 @@ module reflection_profiler_tb;
     int          index;
     bit          ok;
     random_start_state();
-    sent = make_packet(WRITE, group_address(1), (32'h1 << 16) | 32'd100);
-    ring_send(sent, index);
-    repeat (random_range(1, 22)) @(posedge ring_clk);
-    wait_ns(random_range(0, 9999) / 1000.0);
-    offer_may_drop = 1'b1;
-    fork
-      begin
-        #(40.5);
-        ring_clock_on = 1'b0;
-      end
-    join_none
-    apply_reset(41.0);
+    group_write_cut(1'b0, 22);
     wait_core(20);
     offer_may_drop = 1'b0;
     insert_gap(20);
