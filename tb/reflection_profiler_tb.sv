@@ -2517,16 +2517,16 @@ module reflection_profiler_tb;
       reset_end = tap_fall_time - core_period + 16 * core_period;
       first_after = request_header >= reset_end && request_header < reset_end + RING_PERIOD;
     end
-    // The soft reset keeps the register handshake. A write within 2 idle
-    // nibbles of the COMMAND write can find that write's hand-over still
-    // running, and then gets status 2 and does nothing.
+    // The soft reset keeps the register handshake, so a write within 2 idle
+    // nibbles of the COMMAND write gets status 2 and does nothing.
     what = command_name(resync);
     where = "";
     if (first_after)
       where = ", header in the first ring cycle after it";
     note($sformatf("GROUP[2] write %0d idle nibbles behind a %s%s: status %0d", idle, what, where, reply.status));
-    if ((!ok || !(reply.status inside {ACCEPTED, BUSY})) ^ broken(15))
-      fail($sformatf("GROUP[2] write %0d ring cycles behind a %s came back as %h (ok %0d)", idle, what, reply, ok));
+    if ((!ok || reply.status != (idle < 3 ? BUSY : ACCEPTED)) ^ broken(15))
+      fail($sformatf("GROUP[2] write %0d ring cycles behind a %s came back as %h (ok %0d), expected status %0d", idle,
+                     what, reply, ok, idle < 3 ? BUSY : ACCEPTED));
     wait_core(30);
     read_value(group_address(2), value);
     if ((value !== (reply.status == ACCEPTED ? 32'h0001_012c : 32'h0)) ^ broken(15))
@@ -3458,8 +3458,106 @@ module reflection_profiler_tb;
                    cut_edge - start_edge - delay));
   endtask
 
+  // two packets with the given number of idle nibbles between them
+  task automatic packet_pair(packet_t first, packet_t second, int idle, output packet_t first_reply,
+                             output packet_t second_reply);
+    int index;
+    int second_index;
+    bit ok;
+    wait (tx_nibbles.size() == 0);
+    ring_send(first, index);
+    ring_idle(idle);
+    ring_send(second, second_index);
+    ring_wait(index, first_reply, ok);
+    if (!ok)
+      fail($sformatf("no reply to packet %h", first));
+    ring_wait(second_index, second_reply, ok);
+    if (!ok)
+      fail($sformatf("no reply to packet %h", second));
+    check_reply(first, first_reply);
+    check_reply(second, second_reply);
+  endtask
+
+  // I1: a write or read request 0 to 4 idle nibbles behind an accepted write
+  // or read request. The node is busy for 3 ring cycles after the status
+  // nibble of the request that it accepted.
+  task automatic request_spacing_cases();
+    string       names [5] = '{"write then write", "write then read", "read then write", "read then read",
+                               "profile read then write"};
+    packet_t     first;
+    packet_t     second;
+    packet_t     first_reply;
+    packet_t     reply;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [3:0]  expected;
+    write_register(coefficient_address(1, 0), 32'h0000_01aa);
+    write_register(coefficient_address(3, 1), 32'h0000_0123);
+    for (int pair = 0; pair < 5; pair++)
+      for (int idle = 0; idle <= 4; idle++) begin
+        data = 32'(16 * pair + idle + 1);
+        case (pair)
+          0, 1: first = make_packet(WRITE, coefficient_address(1, 1), data);
+          2, 3: first = make_packet(READ, coefficient_address(1, 0), 32'h0);
+          default: first = make_packet(READ, profile_address(FIRST_LAG + idle), 32'h0);
+        endcase
+        case (pair)
+          1: second = make_packet(READ, coefficient_address(1, 0), 32'h0);
+          3: second = make_packet(READ, coefficient_address(3, 1), 32'h0);
+          default: second = make_packet(WRITE, coefficient_address(2, 1), data);
+        endcase
+        if (pair == 1)
+          read_value(coefficient_address(3, 1), value);
+        packet_pair(first, second, idle, first_reply, reply);
+        if (first_reply.status != ACCEPTED)
+          fail($sformatf("%s: first request %h came back with status %0d", names[pair], first, first_reply.status));
+        expected = (idle < 3) ^ broken(17) ? BUSY : ACCEPTED;
+        if (reply.status != expected)
+          fail($sformatf("%s with %0d idle nibbles between them: second request status %0d, expected %0d",
+                         names[pair], idle, reply.status, expected));
+
+        // a busy request captures nothing, so a collect returns the read before it
+        if (pair == 1 || pair == 3) begin
+          transact(make_packet(COLLECT, coefficient_address(1, 0), 32'h0), reply);
+          value = (pair == 1) == (expected == ACCEPTED) ? 32'h0000_01aa : 32'h0000_0123;
+          if (reply.status != ACCEPTED || reply.data !== value)
+            fail($sformatf("%s with %0d idle nibbles: collect %h, expected data %h", names[pair], idle, reply, value));
+        end else begin
+          read_value(coefficient_address(2, 1), value);
+          if ((value == data) != (expected == ACCEPTED))
+            fail($sformatf("%s with %0d idle nibbles: COEF1[2] reads %h after a second request with status %0d",
+                           names[pair], idle, value, expected));
+        end
+      end
+    note("request spacing: status 2 at 0 to 2 idle nibbles, accepted at 3 and 4");
+  endtask
+
+  // I2: a collect 0 to 4 idle nibbles behind a register read request
+  task automatic collect_spacing_cases();
+    packet_t    request;
+    packet_t    collect;
+    packet_t    first_reply;
+    packet_t    reply;
+    logic [3:0] expected;
+    for (int idle = 0; idle <= 4; idle++) begin
+      write_register(coefficient_address(2, 0), 32'(idle + 40));
+      request = make_packet(READ, coefficient_address(2, 0), 32'h0);
+      collect = make_packet(COLLECT, coefficient_address(2, 0), 32'h0000_abcd);
+      packet_pair(request, collect, idle, first_reply, reply);
+      if (first_reply.status != ACCEPTED)
+        fail($sformatf("register read request came back with status %0d", first_reply.status));
+      expected = (idle < 3) ^ broken(18) ? NOT_READY : ACCEPTED;
+      if (reply.status != expected || (expected == ACCEPTED && reply.data !== 32'(idle + 40)))
+        fail($sformatf("collect %0d idle nibbles behind a register read request came back as %h, expected status %0d",
+                       idle, reply, expected));
+    end
+    note("collect spacing: status 3 at 0 to 2 idle nibbles, data at 3 and 4");
+  endtask
+
   task automatic test_ring();
     ring_check_cases();
+    request_spacing_cases();
+    collect_spacing_cases();
     ring_cut_cases();
     for (int offset = 0; offset < 2 * PACKET_NIBBLES; offset++)
       ring_reset_case(offset);
@@ -3507,7 +3605,7 @@ module reflection_profiler_tb;
       "reset_min": watchdog_ns = 120000.0;
       "lanes": watchdog_ns = 80000.0;
       "cases": watchdog_ns = 200000.0;
-      "ring": watchdog_ns = 160000.0;
+      "ring": watchdog_ns = 250000.0;
       "reset_random": watchdog_ns = 300000.0;
       "reset_sweep": watchdog_ns = full_sweep ? 1500000.0 : 200000.0;
       default: fail($sformatf("unknown test %s", test_name));
