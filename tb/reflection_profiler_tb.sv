@@ -2013,8 +2013,96 @@ module reflection_profiler_tb;
     end
     check_status_clean(1'b1);
 
+    resync_history();
     ring_reset_alone();
     core_reset_alone();
+  endtask
+
+  // I4: a resync in mid-traffic clears the history fill. CONTROL.enable and
+  // the resync are written 3 idle nibbles apart, 22 ring cycles or at most
+  // 235 core cycles, so no more than 8 sweeps of 32 cycles start before the
+  // resync acts, and the eighth is the last of a dwell of 8. The sweep that
+  // runs when the resync acts may still end and swap, but no sweep starts
+  // on words from before the resync.
+  task automatic resync_history();
+    packet_t     enable;
+    packet_t     resync;
+    packet_t     enable_reply;
+    packet_t     reply;
+    logic [31:0] value;
+    logic [31:0] sweeps;
+    logic [31:0] generation;
+    string       what;
+
+    // a resync with a removal offered keeps it at the port
+    write_control(3, 0, 1'b0, 1'b0);
+    place_group(1, 250);
+    removal_ready = REMOVAL_HELD;
+    remove_group(1);
+    wait_core(40);
+    if (tap_valid !== 1'b1 || tap_data !== removal_payload(1))
+      fail($sformatf("tap_valid %b, tap_data %h with the removal of group 1 held", tap_valid, tap_data));
+    write_register(COMMAND, RESYNC);
+    wait_core(100);
+    if ((tap_valid !== 1'b1 || tap_data !== removal_payload(1)) ^ broken(23))
+      fail($sformatf("resync with the removal of group 1 offered: tap_valid %b, tap_data %h", tap_valid, tap_data));
+    removal_ready = REMOVAL_PROMPT;
+    wait_removals(400, "removal offered across a resync");
+    insert_gap(20);
+    wait_status(STARTED, 1'b1);
+
+    ready_mode = READY_NEVER;
+    write_control(3, 0, 1'b0, 1'b0);
+    soft_reset();
+    read_value(STATUS, value);
+    if ((!value[STARTED]) ^ broken(21))
+      fail($sformatf("STATUS %h after a soft reset in traffic: started cleared", value));
+    wait_status(HISTORY_FULL, 1'b1);
+    expect_register(SWEEPS, 32'h0);
+    enable = make_packet(WRITE, CONTROL, control_value(3, 0, 1'b0, 1'b1));
+    resync = make_packet(WRITE, COMMAND, RESYNC);
+    packet_pair(enable, resync, 3, enable_reply, reply);
+    if (enable_reply.status != ACCEPTED || reply.status != ACCEPTED)
+      fail($sformatf("CONTROL write and resync came back with status %0d and %0d", enable_reply.status, reply.status));
+    dwell_setting = 3;
+    what = "resync 235 core cycles after sweeps were enabled";
+
+    read_value(STATUS, value);
+    if (value[HISTORY_FULL] || value[STARTED])
+      fail($sformatf("%s: STATUS %h, history_full or started before a new start word", what, value));
+    read_value(SWEEPS, sweeps);
+    read_value(GENERATION, generation);
+    if (sweeps > 8 || sweeps == 0 || generation != (sweeps == 8 ? 1 : 0))
+      fail($sformatf("%s: SWEEPS %0d and GENERATION %0d, expected at most 8 sweeps and a swap after the eighth",
+                     what, sweeps, generation));
+    wait_ns(2000.0);
+    expect_register(SWEEPS, sweeps);
+    expect_register(GENERATION, generation);
+
+    // a start gap and 9 words fill the history to 9
+    traffic_on = 1'b0;
+    repeat (20) script.push_back(5'b00000);
+    repeat (9) script.push_back(5'b10000);
+    wait_ns(LANE_PERIOD * 60);
+    read_value(STATUS, value);
+    if (value[HISTORY_FULL] || !value[STARTED])
+      fail($sformatf("%s: STATUS %h after a start word and 8 more", what, value));
+    expect_register(SWEEPS, sweeps);
+    expect_register(GENERATION, generation);
+    note($sformatf("%s: %0d sweeps and generation %0d, then none until the history refilled", what, sweeps, generation));
+
+    start_traffic(1'b0);
+    wait_status(HISTORY_FULL, 1'b1);
+    wait_ns(200.0);
+    read_value(SWEEPS, value);
+    if (value == sweeps)
+      fail($sformatf("%s: no sweep after the history refilled", what));
+    offer_may_drop = 1'b1;
+    soft_reset();
+    offer_may_drop = 1'b0;
+
+    write_control(3, 2);
+    ready_mode = READY_ALWAYS;
   endtask
 
   // The ring clock stops after the minimum reset length and before rst_n
