@@ -10,7 +10,8 @@ if [ "${1:-}" = "--work" ]; then
 fi
 
 # +broken=N inverts the expected outcome of check N alone, so each run must
-# fail with that check's own message.
+# fail with that check's own message. A run's further plusargs follow the
+# test name after commas.
 checks=(
   "1 reset_sweep soft reset kept the offer"
   "2 reset_sweep expected the removal of group 0 16 cycles later"
@@ -28,6 +29,13 @@ checks=(
   "14 reset_sweep GROUP\[1\] reads"
   "15 reset_sweep GROUP\[2\]"
   "16 reset_sweep into a (lane word|ring request)"
+  "17 ring second request status"
+  "18 ring idle nibbles behind a register read request came back"
+  "19 cases,picker=coefficient COEF0\[0\] write in core cycle"
+  "20 cases,picker=hold hold written in core cycle"
+  "21 resets after a soft reset in traffic: started cleared"
+  "22 cases,picker=removal GROUP\[0\] placed while its removal was offered"
+  "23 resets resync with the removal of group 1 offered"
 )
 
 tests/resets/run.sh --work "$work" --build-only || exit 1
@@ -36,7 +44,8 @@ for entry in "${checks[@]}"; do
   read -r check test expected <<< "$entry"
   log="$work/broken_$check.log"
   set +e
-  "$work/obj/bench" +verilator+seed+1 +test=$test +broken=$check +period_ns=0.941176 > "$log" 2>&1
+  # shellcheck disable=SC2086
+  "$work/obj/bench" +verilator+seed+1 +test=${test//,/ +} +broken=$check +period_ns=0.941176 > "$log" 2>&1
   set -e
   message=$(grep -B1 "^BENCH FAIL" "$log" | head -n 1 || true)
   if grep -q "^BENCH FAIL" "$log" && echo "$message" | grep -Eq "$expected"; then
