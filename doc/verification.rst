@@ -12,7 +12,7 @@ and branch coverage and against drawn mutants.
 Reflective channel
 ------------------
 
-Run ``reflections`` (lines 1575 to 1627) puts echoes at lags 8, 180 (split
+Run ``reflections`` (lines 2135 to 2187) puts echoes at lags 8, 180 (split
 with 181), 300 and 519 with the equalizer refusing updates, reads the profile
 around each, and checks the first offer, the peak sizes and that no echo
 leaks to other lags. The equalizer then accepts, and the run requires all
@@ -38,92 +38,92 @@ reset by stopping ``core_clk`` or ``ring_clk`` across ``rst_n``.
      - covered
    * - alone
      - ``rst_n``
-     - resets 1941 to 1977
+     - resets 2501 to 2537
      - yes
    * - alone
      - soft reset
-     - resets 1916 to 1939, exact 1293 to 1302
+     - resets 2476 to 2499, exact 1372 to 1381
      - yes
    * - alone
      - resync
-     - resets 1894 to 1903, lanes 2977 to 3012
+     - resets 2454 to 2463, lanes 3626 to 3661
      - yes
    * - alone
      - lane
-     - lanes 2936 to 2957 and 2990 to 3004
+     - lanes 3585 to 3606 and 3639 to 3653
      - yes
    * - alone
      - core, ring
-     - resets 2069 to 2123, 2020 to 2067
+     - resets 2717 to 2771, 2668 to 2715
      - yes
    * - in mid-traffic
      - ``rst_n``, soft reset, resync, lane
-     - resets 1941, 1916, 1894, reset_min 2166 to 2200, lanes 2990
+     - resets 2501, 2476, 2454, reset_min 2814 to 2848, lanes 3639
      - yes
    * - in mid-traffic
      - core, ring
-     - resets 2079 to 2087, 2033 to 2049
+     - resets 2727 to 2735, 2681 to 2697
      - yes
    * - access in the first cycle after the reset
      - ``rst_n``
-     - resets 1945 to 1970
+     - resets 2505 to 2530
      - yes
    * - access in the first cycle after the reset
      - soft reset
-     - resets 1916 to 1939, reset_sweep 2300 to 2384 (``tap_ready``) and
-       2489 to 2542 (ring request)
+     - resets 2476 to 2499, reset_sweep 2948 to 3032 (``tap_ready``) and
+       3137 to 3190 (ring request)
      - yes, see below
    * - access in the first cycle after the reset
      - resync, lane
-     - lanes 3014 to 3023 and 3034 to 3046, reset_random 2636 to 2667
+     - lanes 3663 to 3672 and 3683 to 3695, reset_random 3284 to 3315
      - yes
    * - access in the first cycle after the reset
      - core, ring
-     - resets 2103 to 2117, 2051 to 2061, reset_random 2706 to 2720 and
-       2765 to 2772
+     - resets 2751 to 2765, 2699 to 2709, reset_random 3366 to 3380 and
+       3414 to 3421
      - yes
    * - minimum length, alone
      - every reset
-     - resets 1947, 2028 and 2078, reset_min 2192, lanes 2936
+     - resets 2507, 2676 and 2726, reset_min 2840, lanes 3585
      - yes
    * - minimum length, together
      - soft reset with resync, ``rst_n`` during a soft reset or behind a
        resync, ``rst_n`` with late lanes
-     - resets 1979 to 2013
+     - resets 2539 to 2573
      - yes
    * - from a random start state
      - ``rst_n``
-     - reset_min 2166 to 2200
+     - reset_min 2814 to 2848
      - yes
    * - from a random start state
      - soft reset, resync, lane, core, ring
-     - reset_random 2545 to 2782 and 2883 to 2919
+     - reset_random 3193 to 3431 and 3532 to 3568
      - yes
    * - in each cycle of a transfer between clocks
      - ``rst_n`` against a lane word
-     - reset_min 2204 to 2216 (eight lane phases)
+     - reset_min 2852 to 2864 (eight lane phases)
      - yes
    * - in each cycle of a transfer between clocks
      - ``rst_n`` against a passing ring packet
-     - ring, from 3375 (every nibble offset 0 to 37)
+     - ring, from 4024 (every nibble offset 0 to 37)
      - yes
    * - in each cycle of a transfer between clocks
      - ``rst_n`` against a ring request handshake
-     - reset_min 2176 to 2200, reset_sweep 2873 to 2878
+     - reset_min 2824 to 2848, reset_sweep 3522 to 3527
      - yes: every ring cycle of the request, and every core cycle of the
        hand-over in ``tests/resets/run.sh``
    * - in each cycle of a transfer between clocks
      - soft reset, resync, core against a lane word
-     - reset_sweep 2824 to 2852
+     - reset_sweep 3473 to 3501
      - yes: every core cycle in ``tests/resets/run.sh``
    * - in each cycle of a transfer between clocks
      - core, ring against a ring request
-     - reset_sweep 2865 to 2878
+     - reset_sweep 3514 to 3527
      - yes: every ring cycle, and for the ring every core cycle of the
        hand-over, in ``tests/resets/run.sh``
    * - in each cycle of a transfer between clocks
      - soft reset, resync against a ring request
-     - reset_sweep 2854 to 2863
+     - reset_sweep 3503 to 3512
      - partly: only the header of a request behind the ``COMMAND`` write
 
 The bench runs ``reset_random`` and ``reset_sweep`` take a seed-dependent
@@ -131,7 +131,8 @@ sample of the swept offsets and every fourth or sixth offset.
 ``tests/resets/run.sh`` (``make resets``) runs ``reset_sweep`` with
 ``+full=1``, which covers every offset, and ``reset_random`` for three seeds
 from random flops. ``tests/resets/broken.sh`` (``make resets-fails``) runs
-each new check once with its expected outcome inverted.
+each new check once with its expected outcome inverted, and the checks of
+`Requests that meet`_ that pass on the released RTL as well.
 
 The swept windows follow from the latencies of :doc:`specification`. A lane
 word is sampled at its pins and popped at most 5 core cycles after its FIFO
@@ -152,10 +153,9 @@ nibble arrives at least 19 ring cycles after that of the ``COMMAND`` write,
 long after the 16 core cycles of the soft reset. What is reached is a
 ``GROUP`` write whose header arrives 0 to 3 ring cycles after the
 ``COMMAND`` write, which includes the first ring cycle after the soft reset
-ends. With 0 to 2 idle nibbles between the packets the write gets status 2
-(busy) and does nothing, with 3 it is accepted. :doc:`interface` does not
-give the time in which the node hands a request over, so both outcomes are
-allowed there and the check takes the one that the status reports.
+ends. The check is exact: with 0 to 2 idle nibbles between the packets the
+write gets status 2 (busy) and does nothing, and with 3 it is accepted, as
+for any two requests (see `Requests that meet`_).
 
 The rule that the core drops a request that it had not acknowledged while
 the ring alone is in reset is reached only in part. ``rst_n`` resets the
@@ -166,11 +166,107 @@ never places group 1 afterwards. A core that is out of reset while the ring
 alone enters reset with a request pending is not reached, because no port
 resets the ring alone.
 
-No stale lane entry survives a core reset alone (reset_random 2674 to 2733).
+No stale lane entry survives a core reset alone (reset_random 3345 to 3393).
 While ``core_clk`` is stopped the lanes take a start gap, a start word and
 two more words, and then continuous words without a gap. The stale start word
 is the only one, so ``STATUS.started`` stays 0 after the release exactly when
 the core's first read is a new word, and ``SWEEPS`` stays 0.
+
+Requests that meet
+------------------
+
+The cases below are requests that meet on one register, handshake, group or
+port. Each test is written from the outcome that :doc:`interface` gives or,
+where it gives none, from the outcome listed here. Tasks are in
+``tb/reflection_profiler_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - case
+     - bench run and task
+     - checked outcome
+   * - write or read request 0 to 4 idle nibbles behind the status nibble of
+       an accepted write or read request, at any address
+     - ring, ``request_spacing_cases``; reset_sweep,
+       ``command_then_request``
+     - status 2 and nothing captured at 0 to 2 idle nibbles, accepted at 3
+       and 4, for write then write, write then read, read then write, read
+       then read and profile read then write
+   * - collect 0 to 4 idle nibbles behind a register read request
+     - ring, ``collect_spacing_cases``
+     - status 3 with data and tag unchanged at 0 to 2, status 1 with the
+       data at 3 and 4
+   * - ``GROUP[0]`` write with ``placed`` 0 of a placed group at core
+       cycles -6 to +6 of a pick's update, port idle
+     - cases, ``group_clear_at_pick``
+     - no update of group 0 is offered before its removal, and ``GROUP[0]``
+       agrees with the equalizer model afterwards
+   * - resync in mid-traffic with ``history_full`` 1, a sweep running
+     - resets, ``resync_history``
+     - ``history_full`` 0 until 10 words after a new start word, at most the
+       8 sweeps that can start before the resync and a swap after the
+       eighth, then no change of ``SWEEPS`` or ``GENERATION`` after 2 us and
+       after a start word and 8 more
+   * - ``GROUP[3]`` write with ``placed`` 1 at the coming peak at core cycles
+       -44 to +2 of the pick's update
+     - cases, ``group_place_at_pick``
+     - the offered taps overlap no group that is placed in the cycle in
+       which ``tap_valid`` rises, or the pick is dropped and a later update
+       is offered
+   * - ``GROUP[2]`` write with ``placed`` 1 at the peak of a pick that waits
+       behind a removal, taken 3 cycles before to 3 after the write
+     - cases, ``group_place_in_wait``
+     - as above
+   * - ``COEF0[0]`` write against the acceptance of group 0's update, 2
+       cycles before to 1 after
+     - cases, ``coefficient_at_accept``
+     - a write in the acceptance cycle has no effect and one before it is
+       cleared by the placement, so the group is placed with zero
+       coefficients, and a write after the acceptance sets the coefficient
+   * - ``hold`` written during the last sweep of a dwell, 30, 20 and 14
+       cycles before its update
+     - cases, ``hold_in_last_sweep``
+     - the sweep swaps and the update is offered in the predicted cycle, and
+       no further swap or update follows while ``hold`` is 1
+   * - soft reset in traffic
+     - resets, ``resync_history``
+     - ``STATUS.started`` stays 1
+   * - ``GROUP[0]`` write with ``placed`` 1 while the removal of group 0 is
+       offered
+     - cases, ``place_while_removal_offered``
+     - the removal is sent once, and group 0 stays placed at the written lag
+       with its coefficients
+   * - resync with a removal offered
+     - resets, ``resync_history``
+     - the removal stays at the port until it is taken
+
+The picker cases aim a register write at a core cycle from the ports alone.
+A write acts a fixed number of core cycles after the first core edge behind
+a fixed ring edge of its packet, and eight ring cycles are exactly 85 core
+cycles, so ``calibrate_hand_over`` finds both numbers from the removals of
+``GROUP[3]`` clears with headers at all eight ring phases while no sweep
+runs. ``calibrate_write_cycle`` then takes group 0's update 3 cycles before
+to 3 after its estimate against a ``GROUP[0]`` clear. The first acceptance
+that queues no removal is the write's own cycle, because the acceptance wins
+in that cycle. The pick is placed on the ports' time scale by the update that
+waits at the port after a soft reset. Sweeps run back to back in continuous
+traffic, so picks rise on a 32-cycle grid, and taking the waiting update in
+a chosen cycle starts the next last sweep (``learn_pick_delay`` measures 63
+cycles to its update). Each case is one soft reset, one aimed write and one
+chosen acceptance.
+
+``+picker=NAME`` runs one group of picker cases after the calibration
+(``coefficient``, ``hold``, ``clear``, ``place``, ``wait`` or ``removal``),
+so that each group can be shown failing on its own.
+
+Three checks rest on the bench's own timing. The write cycle is defined by
+the acceptance that wins against a ``GROUP`` clear, so the outcome "the
+acceptance wins" of that case is not itself checked. The peak rule for the
+offered lag against a placed group (P outside L_g-1 to L_g+2) is checked only
+as taps that do not overlap, because the bench reads no profile in these
+cases. The dwell latency after a ``CONTROL`` write is not checked.
 
 Surviving mutants
 -----------------

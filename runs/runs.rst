@@ -241,4 +241,5 @@ The records are :doc:`first_synthesis` (``synth-r16`` and ``synth-r8``),
 parasitics with propagated clocks.
 
 The bench runs for the resets, which involve no flow run, are recorded in
-:doc:`reset_tests`.
+:doc:`reset_tests`. The cases where requests meet, run on the released RTL and on
+the functional ECO's RTL, are recorded in :doc:`interface_cases`.

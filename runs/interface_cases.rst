@@ -1,0 +1,180 @@
+Interface cases
+===============
+
+Cases where two requests meet on one register, handshake, group or port
+were added to the bench runs ``ring``, ``resets`` and ``cases``, with no new
+run. They are listed in Verification (Requests that meet). Each was run on
+the released RTL (``rtl/`` of release 1.3) and on a copy of it with the
+functional ECO's changes to ``decision_history``, ``peak_picker`` and
+``reflection_profiler``. The bench was built with Verilator as in
+``tests/resets/run.sh``.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 20 20
+
+   * - case
+     - run and task
+     - released RTL
+     - ECO RTL
+   * - request 0 to 4 idle nibbles behind an accepted request
+     - ring, ``request_spacing_cases``
+     - pass
+     - pass
+   * - collect 0 to 4 idle nibbles behind a register read
+     - ring, ``collect_spacing_cases``
+     - pass
+     - pass
+   * - request behind a ``COMMAND`` write, exact status
+     - reset_sweep, ``command_then_request``
+     - pass
+     - pass
+   * - ``GROUP`` clear around a pick, port idle
+     - cases, ``group_clear_at_pick``
+     - fail at offset -2
+     - pass, -6 to +6
+   * - resync in mid-traffic
+     - resets, ``resync_history``
+     - fail
+     - pass, 8 sweeps and one swap
+   * - ``GROUP`` placed at the coming peak in a last sweep
+     - cases, ``group_place_at_pick``
+     - fail at offset -35
+     - pass, -35 to -1 dropped
+   * - ``GROUP`` placed while the pick waits behind a removal
+     - cases, ``group_place_in_wait``
+     - fail at offset -1
+     - pass, -1 to +3 dropped
+   * - ``COEF`` write against the acceptance
+     - cases, ``coefficient_at_accept``
+     - pass
+     - pass
+   * - ``hold`` written in a last sweep
+     - cases, ``hold_in_last_sweep``
+     - pass
+     - pass
+   * - ``STATUS.started`` across a soft reset
+     - resets, ``resync_history``
+     - pass
+     - pass
+   * - ``GROUP`` placed while its removal is offered
+     - cases, ``place_while_removal_offered``
+     - pass
+     - pass
+   * - resync with a removal offered
+     - resets, ``resync_history``
+     - pass
+     - pass
+
+The first failures on the released RTL, each run alone (``+picker=NAME``
+runs one group of the picker cases)::
+
+   +test=resets
+   40873.290 ns  resets: resync 235 core cycles after sweeps were enabled: STATUS 0000102f, history_full or started before a new start word
+   +test=cases +picker=clear
+   172358.502 ns  cases: GROUP[0] clear -2 cycles after a pick: update 0005b00000b52074 for group 0 offered in core cycle 183131 before the removal that its GROUP write queued
+   +test=cases +picker=place
+   184709.555 ns  cases: GROUP[3] placed at lag 30 -35 cycles after a pick: update 0005f000008c7075 offered in core cycle 196254 overlaps group 3, placed at lag 30 from cycle 196220
+   +test=cases +picker=wait
+   170657.797 ns  cases: GROUP[2] placed at lag 30 while a pick waits, removal taken -1 cycles after it: update 00058000008ca075 offered in core cycle 181324 overlaps group 2, placed at lag 30 from cycle 181324
+
+The resync leaves ``history_full`` set (``STATUS`` bit 5). The ``GROUP[0]``
+clear that acts 2 cycles before the update rises frees group 0 while its
+removal is requested but not yet queued, so the update for group 0 goes
+out first. The placement at lag 30 acts after lag 30 has been compared in
+the last sweep, or in the cycle in which the waiting update is issued, and
+the update overlaps it. On the ECO RTL the same writes give the removal
+first, or drop the pick, after which the next dwell offers an update
+elsewhere.
+
+The calibration of the picker cases found the same figures on both RTL
+versions::
+
+   hand-over: removal 92 core cycles after the first core edge behind ring edge 12 of the packet
+   the next pick rises 63 core cycles after the cycle that takes the pending update
+   a write acts 89 core cycles after the hand-over edge
+
+Damaged inputs
+--------------
+
+``tests/resets/broken.sh`` on the released RTL caught all 23 inverted
+checks (16 s), among them the new ones::
+
+   caught 17 (ring): ring: write then write with 0 idle nibbles between them: second request status 2, expected 1
+   caught 18 (ring): ring: collect 0 idle nibbles behind a register read request came back as e000190000abcd00bd3, expected status 1
+   caught 19 (cases,picker=coefficient): cases: COEF0[0] write in core cycle 171081, update of group 0 taken in cycle 171079: COEF0[0] reads 00000155, expected 00000155
+   caught 20 (cases,picker=hold): cases: hold written in core cycle 172589 of the last sweep before a pick due in 172619: no swap and offer there
+   caught 21 (resets): resets: STATUS 0000003f after a soft reset in traffic: started cleared
+   caught 22 (cases,picker=removal): cases: GROUP[0] placed while its removal was offered: 1 removals of group 0, GROUP[0] reads 000100c8
+   caught 23 (resets): resets: resync with the removal of group 1 offered: tap_valid 1, tap_data 0000000000000001
+   caught 15 (reset_sweep): reset_sweep: GROUP[2] write 0 ring cycles behind a soft reset came back as c000180001012c00ba2 (ok 1), expected status 2
+
+The messages print the expected value without the inversion. The full
+reset sweeps (``tests/resets/run.sh``) passed on both RTL versions in 14 s.
+
+Run times
+---------
+
+Wall time of each bench run, one at a time on this machine. Before is the
+released bench on the released RTL, after is this bench on the ECO RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before (s)
+     - after (s)
+   * - workload
+     - 0.61
+     - 0.66
+   * - exact
+     - 2.21
+     - 2.22
+   * - cases
+     - 2.99
+     - 7.64
+   * - reflections
+     - 1.20
+     - 0.99
+   * - backpressure
+     - 0.78
+     - 0.87
+   * - resets
+     - 0.79
+     - 1.07
+   * - reset_min
+     - 1.45
+     - 1.52
+   * - lanes
+     - 0.99
+     - 1.03
+   * - lanes, seed 2
+     - 0.96
+     - 1.02
+   * - ring
+     - 1.69
+     - 2.69
+   * - reset_random
+     - 1.01
+     - 1.11
+   * - reset_sweep
+     - 1.50
+     - 1.59
+   * - total
+     - 16.18
+     - 22.41
+
+The run ``cases`` grows from 145 to 388 us of simulated time, most of it in
+the 47 placements of ``group_place_at_pick``.
+
+Not checked
+-----------
+
+The write cycle is defined by the acceptance that wins against a ``GROUP``
+clear, so that outcome is used and not checked. The peak rule against a
+placed group is checked as taps that do not overlap. The dwell latency of a
+``CONTROL`` write is not checked. No sign-off run was made, and nothing ran
+on a netlist.

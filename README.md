@@ -81,7 +81,7 @@ needs for its sign-off checks.
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `tests/layout/run.sh` | own checks on the routed database: lane capture spread and insertion, core skew and insertion, SLVT share, outline, starting utilization, pin sides and order, reserved M7 tracks in the layout and the abstract; `tests/layout/broken.sh` shows each failing on a damaged input |
 | `tests/fourstate/run.sh` | four-state simulation: no control output unknown after reset, lane clocks starting late |
-| `tests/resets/run.sh` (`make resets`) | the reset sweeps of the testbench at every offset, and resets from random start states for three seeds from random flops; `tests/resets/broken.sh` (`make resets-fails`) runs each of the sixteen reset checks once with its expected outcome inverted |
+| `tests/resets/run.sh` (`make resets`) | the reset sweeps of the testbench at every offset, and resets from random start states for three seeds from random flops; `tests/resets/broken.sh` (`make resets-fails`) runs each of the sixteen reset checks and the seven interface checks that pass on the released RTL once with its expected outcome inverted |
 | `tests/scan/run.sh NETLIST CHAINS` | scan shift through every chain of the final netlist, in the order of `scan_chains_cts.txt` (chains reordered by clock leaf after the trees) |
 
 The `signoff` command is installed on this machine and is a tool that the
@@ -119,14 +119,11 @@ its commit message. Coverage runs in CI.
   Two reset cases are reached only in part (a ring request against a soft
   reset or resync at its hand-over, and a running core that sees the ring
   alone enter reset), with the reasons in doc/verification.rst, Reset tests.
-- The interface does not give the time in which the ring node hands a
-  request to the core. A request 0 to 2 idle nibbles behind a `COMMAND` or
-  `CONTROL` write gets status 2 (busy) and with 3 or more is accepted; the
-  testbench allows both (runs/reset_tests.rst).
-- The new reset tasks of the testbench repeat their setup in several places
-  (`random_core_alone` and `random_ring_alone` share most of their lines,
-  as `duplicates` reports). They were left as released, since a change
-  would have to be run again through the mutants and the gate-level runs.
+- The bench runs `cases` and `resets` fail on the released RTL. Three cases
+  where requests meet (a `GROUP` clear against a finished pick, a resync
+  that keeps the history fill, and a group placed during a last sweep or a
+  waiting pick) give outcomes that the interface rules out, and wait for a
+  functional ECO (doc/verification.rst, Requests that meet).
 - A ring packet cut short after its hop count escapes the CRC-8 check once
   in 256 cuts (specification, Register ring).
 - At the global route of `route-2`, 1,836 of 2,358 hold buffers sit on
