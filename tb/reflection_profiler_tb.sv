@@ -1728,7 +1728,7 @@ module reflection_profiler_tb;
     write_control(PICKER_DWELL, 0);
   endtask
 
-  // A soft reset, then the first pick (group 0 near A) stays offered.
+  // a soft reset, then the first pick stays offered for group 0
   task automatic picker_setup(output longint first_rise);
     int count;
     aim_on = 1'b0;
@@ -1850,7 +1850,7 @@ module reflection_profiler_tb;
     note($sformatf("a write acts %0d core cycles after the hand-over edge", write_latency));
   endtask
 
-  // I3: GROUP[0] clear of a placed group around the cycle in which a pick's
+  // GROUP[0] clear of a placed group around the cycle in which a pick's
   // update rises, with the port idle
   task automatic group_clear_at_pick(int offset);
     longint  first;
@@ -1880,7 +1880,7 @@ module reflection_profiler_tb;
                    tap_events[tap_events.size() - 2], tap_events[tap_events.size() - 1]));
   endtask
 
-  // I5: GROUP[3] placed at B, the lag of the coming pick, at a cycle of the last sweep
+  // GROUP[3] placed at the peak of the coming pick, at a cycle of the last sweep
   task automatic group_place_at_pick(int offset);
     longint  first;
     longint  write_at;
@@ -1904,8 +1904,8 @@ module reflection_profiler_tb;
                    offers[count], offer_cycles[count]));
   endtask
 
-  // I5 during a wait: the pick waits behind the removal of group 3, which
-  // the equalizer takes in a swept cycle around the GROUP[2] write at B
+  // GROUP[2] placed at the peak of a pick that waits behind the removal of
+  // group 3, which the equalizer takes in a swept cycle around the write
   task automatic group_place_in_wait(int offset);
     longint  first;
     longint  clear_at;
@@ -1963,7 +1963,7 @@ module reflection_profiler_tb;
                    offer_cycles[count]));
   endtask
 
-  // I6: COEF0[0] write against the acceptance of group 0's update
+  // COEF0[0] write against the acceptance of group 0's update
   task automatic coefficient_at_accept(int offset);
     longint      first;
     longint      header;
@@ -1994,7 +1994,7 @@ module reflection_profiler_tb;
       fail($sformatf("GROUP[0] reads %h after the update %h was taken", value, accepts[accepts.size() - 1]));
   endtask
 
-  // I6: hold written during the last sweep lets that sweep swap, and no swap follows while it stays 1
+  // hold written during the last sweep lets that sweep swap, and no swap follows while it stays 1
   task automatic hold_in_last_sweep(int offset);
     longint      first;
     longint      write_at;
@@ -2055,6 +2055,49 @@ module reflection_profiler_tb;
     write_control(PICKER_DWELL, 0);
   endtask
 
+  // Soft reset against the acceptance of group 0's update, 2 cycles before
+  // to 1 after the cycle in which the reset acts (tap_valid falls in the
+  // next one). An update taken before the fall is removed again by the
+  // removals that the soft reset queues, so the equalizer ends with no group.
+  task automatic accept_at_soft_reset(int offset);
+    longint      first;
+    longint      header;
+    logic [31:0] value;
+    int          index;
+    int          count;
+    bit          taken;
+    packet_t     sent;
+    picker_setup(first);
+    aim_on = 1'b0;
+    sent = make_packet(WRITE, COMMAND, SOFT_RESET);
+    note_register_write(COMMAND, SOFT_RESET);
+    offer_may_drop = 1'b1;
+    tap_fall_cycle = -1;
+    tap_rise_cycle = -1;
+    count = accepts.size();
+    header = ring_edges + 4;
+    ready_cycle = write_cycle(header) + offset - 1;
+    ready_then = READY_NEVER;
+    ready_mode = READY_AT;
+    send_at_edge(sent, header, index);
+    expect_accepted(index, "soft reset against an acceptance");
+    clear_groups();
+    wait_core(40);
+    ready_mode = READY_NEVER;
+    wait_removals(400, "soft reset against an acceptance");
+    offer_may_drop = 1'b0;
+    taken = accepts.size() > count;
+    if (tap_fall_cycle < 0 || taken != (ready_cycle < tap_fall_cycle))
+      fail($sformatf("soft reset against an acceptance in cycle %0d: tap_valid fell in cycle %0d, update taken %0d",
+                     ready_cycle, tap_fall_cycle, taken));
+    read_value(group_address(0), value);
+    if ((equalizer_groups != 4'h0 || value !== 32'h0) ^ broken(24))
+      fail($sformatf("soft reset with the update taken in cycle %0d, tap_valid fell in %0d: the equalizer holds groups %b, GROUP[0] reads %h",
+                     ready_cycle, tap_fall_cycle, equalizer_groups, value));
+    note($sformatf("soft reset: update offered until cycle %0d, tap_ready in cycle %0d, taken %0d", tap_fall_cycle - 1,
+                   ready_cycle, taken));
+  endtask
+
   task automatic test_picker_cases();
     int lags [4] = '{ECHO_A, ECHO_B, 0, 0};
     int amplitudes [4] = '{5, 4, 0, 0};
@@ -2102,6 +2145,9 @@ module reflection_profiler_tb;
     end
     if (picker_only inside {"", "removal"})
       place_while_removal_offered();
+    if (picker_only inside {"", "soft"})
+      for (int offset = -2; offset <= 1; offset++)
+        accept_at_soft_reset(offset);
     aim_on = 1'b0;
     ready_mode = READY_NEVER;
   endtask
@@ -2578,7 +2624,7 @@ module reflection_profiler_tb;
     core_reset_alone();
   endtask
 
-  // I4: a resync in mid-traffic clears the history fill. CONTROL.enable and
+  // A resync in mid-traffic clears the history fill. CONTROL.enable and
   // the resync are written 3 idle nibbles apart, 22 ring cycles or at most
   // 235 core cycles, so no more than 8 sweeps of 32 cycles start before the
   // resync acts, and the eighth is the last of a dwell of 8. The sweep that
@@ -4126,7 +4172,7 @@ module reflection_profiler_tb;
     check_reply(second, second_reply);
   endtask
 
-  // I1: a write or read request 0 to 4 idle nibbles behind an accepted write
+  // A write or read request 0 to 4 idle nibbles behind an accepted write
   // or read request. The node is busy for 3 ring cycles after the status
   // nibble of the request that it accepted.
   task automatic request_spacing_cases();
@@ -4180,7 +4226,7 @@ module reflection_profiler_tb;
     note("request spacing: status 2 at 0 to 2 idle nibbles, accepted at 3 and 4");
   endtask
 
-  // I2: a collect 0 to 4 idle nibbles behind a register read request
+  // A collect 0 to 4 idle nibbles behind a register read request
   task automatic collect_spacing_cases();
     packet_t    request;
     packet_t    collect;
