@@ -36,6 +36,7 @@ checks=(
   "21 resets after a soft reset in traffic: started cleared"
   "22 cases,picker=removal GROUP\[0\] placed while its removal was offered"
   "23 resets resync with the removal of group 1 offered"
+  "24 cases,picker=soft soft reset with the update taken in cycle"
 )
 
 tests/resets/run.sh --work "$work" --build-only || exit 1
