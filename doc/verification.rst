@@ -241,6 +241,12 @@ where it gives none, from the outcome listed here. Tasks are in
    * - resync with a removal offered
      - resets, ``resync_history``
      - the removal stays at the port until it is taken
+   * - soft reset against the acceptance of an update, 2 cycles before to 1
+       after the cycle in which the reset acts
+     - cases, ``accept_at_soft_reset``
+     - an update taken up to the reset's own cycle is removed again by the
+       queued removals, so the equalizer ends with no group and ``GROUP[0]``
+       reads 0
 
 The picker cases aim a register write at a core cycle from the ports alone.
 A write acts a fixed number of core cycles after the first core edge behind
@@ -258,7 +264,8 @@ cycles to its update). Each case is one soft reset, one aimed write and one
 chosen acceptance.
 
 ``+picker=NAME`` runs one group of picker cases after the calibration
-(``coefficient``, ``hold``, ``clear``, ``place``, ``wait`` or ``removal``),
+(``coefficient``, ``hold``, ``clear``, ``place``, ``wait``, ``removal`` or
+``soft``),
 so that each group can be shown failing on its own.
 
 Three checks rest on the bench's own timing. The write cycle is defined by

@@ -81,7 +81,7 @@ needs for its sign-off checks.
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `tests/layout/run.sh` | own checks on the routed database: lane capture spread and insertion, core skew and insertion, SLVT share, outline, starting utilization, pin sides and order, reserved M7 tracks in the layout and the abstract; `tests/layout/broken.sh` shows each failing on a damaged input |
 | `tests/fourstate/run.sh` | four-state simulation: no control output unknown after reset, lane clocks starting late |
-| `tests/resets/run.sh` (`make resets`) | the reset sweeps of the testbench at every offset, and resets from random start states for three seeds from random flops; `tests/resets/broken.sh` (`make resets-fails`) runs each of the sixteen reset checks and the seven interface checks that pass on the released RTL once with its expected outcome inverted |
+| `tests/resets/run.sh` (`make resets`) | the reset sweeps of the testbench at every offset, and resets from random start states for three seeds from random flops; `tests/resets/broken.sh` (`make resets-fails`) runs each of the sixteen reset checks and the eight interface checks that pass on the released RTL once with its expected outcome inverted |
 | `tests/scan/run.sh NETLIST CHAINS` | scan shift through every chain of the final netlist, in the order of `scan_chains_cts.txt` (chains reordered by clock leaf after the trees) |
 
 The `signoff` command is installed on this machine and is a tool that the
