@@ -12,7 +12,7 @@ and branch coverage and against drawn mutants.
 Reflective channel
 ------------------
 
-Run ``reflections`` (lines 2135 to 2187) puts echoes at lags 8, 180 (split
+Run ``reflections`` (lines 2181 to 2233) puts echoes at lags 8, 180 (split
 with 181), 300 and 519 with the equalizer refusing updates, reads the profile
 around each, and checks the first offer, the peak sizes and that no echo
 leaks to other lags. The equalizer then accepts, and the run requires all
@@ -38,92 +38,92 @@ reset by stopping ``core_clk`` or ``ring_clk`` across ``rst_n``.
      - covered
    * - alone
      - ``rst_n``
-     - resets 2501 to 2537
+     - resets 2547 to 2583
      - yes
    * - alone
      - soft reset
-     - resets 2476 to 2499, exact 1372 to 1381
+     - resets 2522 to 2545, exact 1372 to 1381
      - yes
    * - alone
      - resync
-     - resets 2454 to 2463, lanes 3626 to 3661
+     - resets 2500 to 2509, lanes 3672 to 3707
      - yes
    * - alone
      - lane
-     - lanes 3585 to 3606 and 3639 to 3653
+     - lanes 3631 to 3652 and 3685 to 3699
      - yes
    * - alone
      - core, ring
-     - resets 2717 to 2771, 2668 to 2715
+     - resets 2763 to 2817, 2714 to 2761
      - yes
    * - in mid-traffic
      - ``rst_n``, soft reset, resync, lane
-     - resets 2501, 2476, 2454, reset_min 2814 to 2848, lanes 3639
+     - resets 2547, 2522, 2500, reset_min 2860 to 2894, lanes 3685
      - yes
    * - in mid-traffic
      - core, ring
-     - resets 2727 to 2735, 2681 to 2697
+     - resets 2773 to 2781, 2727 to 2743
      - yes
    * - access in the first cycle after the reset
      - ``rst_n``
-     - resets 2505 to 2530
+     - resets 2551 to 2576
      - yes
    * - access in the first cycle after the reset
      - soft reset
-     - resets 2476 to 2499, reset_sweep 2948 to 3032 (``tap_ready``) and
-       3137 to 3190 (ring request)
+     - resets 2522 to 2545, reset_sweep 2994 to 3078 (``tap_ready``) and
+       3183 to 3236 (ring request)
      - yes, see below
    * - access in the first cycle after the reset
      - resync, lane
-     - lanes 3663 to 3672 and 3683 to 3695, reset_random 3284 to 3315
+     - lanes 3709 to 3718 and 3729 to 3741, reset_random 3330 to 3361
      - yes
    * - access in the first cycle after the reset
      - core, ring
-     - resets 2751 to 2765, 2699 to 2709, reset_random 3366 to 3380 and
-       3414 to 3421
+     - resets 2797 to 2811, 2745 to 2755, reset_random 3412 to 3426 and
+       3460 to 3467
      - yes
    * - minimum length, alone
      - every reset
-     - resets 2507, 2676 and 2726, reset_min 2840, lanes 3585
+     - resets 2553, 2722 and 2772, reset_min 2886, lanes 3631
      - yes
    * - minimum length, together
      - soft reset with resync, ``rst_n`` during a soft reset or behind a
        resync, ``rst_n`` with late lanes
-     - resets 2539 to 2573
+     - resets 2585 to 2619
      - yes
    * - from a random start state
      - ``rst_n``
-     - reset_min 2814 to 2848
+     - reset_min 2860 to 2894
      - yes
    * - from a random start state
      - soft reset, resync, lane, core, ring
-     - reset_random 3193 to 3431 and 3532 to 3568
+     - reset_random 3239 to 3477 and 3578 to 3614
      - yes
    * - in each cycle of a transfer between clocks
      - ``rst_n`` against a lane word
-     - reset_min 2852 to 2864 (eight lane phases)
+     - reset_min 2898 to 2910 (eight lane phases)
      - yes
    * - in each cycle of a transfer between clocks
      - ``rst_n`` against a passing ring packet
-     - ring, from 4024 (every nibble offset 0 to 37)
+     - ring, from 4070 (every nibble offset 0 to 37)
      - yes
    * - in each cycle of a transfer between clocks
      - ``rst_n`` against a ring request handshake
-     - reset_min 2824 to 2848, reset_sweep 3522 to 3527
+     - reset_min 2870 to 2894, reset_sweep 3568 to 3573
      - yes: every ring cycle of the request, and every core cycle of the
        hand-over in ``tests/resets/run.sh``
    * - in each cycle of a transfer between clocks
      - soft reset, resync, core against a lane word
-     - reset_sweep 3473 to 3501
+     - reset_sweep 3519 to 3547
      - yes: every core cycle in ``tests/resets/run.sh``
    * - in each cycle of a transfer between clocks
      - core, ring against a ring request
-     - reset_sweep 3514 to 3527
+     - reset_sweep 3560 to 3573
      - yes: every ring cycle, and for the ring every core cycle of the
        hand-over, in ``tests/resets/run.sh``
    * - in each cycle of a transfer between clocks
      - soft reset, resync against a ring request
-     - reset_sweep 3503 to 3512
+     - reset_sweep 3549 to 3558
      - partly: only the header of a request behind the ``COMMAND`` write
 
 The bench runs ``reset_random`` and ``reset_sweep`` take a seed-dependent
@@ -166,7 +166,7 @@ never places group 1 afterwards. A core that is out of reset while the ring
 alone enters reset with a request pending is not reached, because no port
 resets the ring alone.
 
-No stale lane entry survives a core reset alone (reset_random 3345 to 3393).
+No stale lane entry survives a core reset alone (reset_random 3391 to 3439).
 While ``core_clk`` is stopped the lanes take a start gap, a start word and
 two more words, and then continuous words without a gap. The stale start word
 is the only one, so ``STATUS.started`` stays 0 after the release exactly when
