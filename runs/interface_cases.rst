@@ -68,6 +68,10 @@ Results
      - resets, ``resync_history``
      - pass
      - pass
+   * - soft reset against an acceptance
+     - cases, ``accept_at_soft_reset``
+     - pass
+     - pass
 
 The first failures on the released RTL, each run alone (``+picker=NAME``
 runs one group of the picker cases)::
@@ -100,8 +104,8 @@ versions::
 Damaged inputs
 --------------
 
-``tests/resets/broken.sh`` on the released RTL caught all 23 inverted
-checks (16 s), among them the new ones::
+``tests/resets/broken.sh`` on the released RTL caught all 24 inverted
+checks (19 s), among them the new ones::
 
    caught 17 (ring): ring: write then write with 0 idle nibbles between them: second request status 2, expected 1
    caught 18 (ring): ring: collect 0 idle nibbles behind a register read request came back as e000190000abcd00bd3, expected status 1
@@ -110,6 +114,7 @@ checks (16 s), among them the new ones::
    caught 21 (resets): resets: STATUS 0000003f after a soft reset in traffic: started cleared
    caught 22 (cases,picker=removal): cases: GROUP[0] placed while its removal was offered: 1 removals of group 0, GROUP[0] reads 000100c8
    caught 23 (resets): resets: resync with the removal of group 1 offered: tap_valid 1, tap_data 0000000000000001
+   caught 24 (cases,picker=soft): cases: soft reset with the update taken in cycle 171078, tap_valid fell in 171079: the equalizer holds groups 0000, GROUP[0] reads 00000000
    caught 15 (reset_sweep): reset_sweep: GROUP[2] write 0 ring cycles behind a soft reset came back as c000180001012c00ba2 (ok 1), expected status 2
 
 The messages print the expected value without the inversion. The full
@@ -129,45 +134,45 @@ released bench on the released RTL, after is this bench on the ECO RTL.
      - after (s)
    * - workload
      - 0.61
-     - 0.66
+     - 0.64
    * - exact
      - 2.21
-     - 2.22
+     - 2.30
    * - cases
      - 2.99
-     - 7.64
+     - 8.31
    * - reflections
      - 1.20
-     - 0.99
+     - 0.97
    * - backpressure
      - 0.78
-     - 0.87
+     - 0.79
    * - resets
      - 0.79
-     - 1.07
+     - 1.08
    * - reset_min
      - 1.45
-     - 1.52
+     - 1.50
    * - lanes
      - 0.99
-     - 1.03
+     - 1.04
    * - lanes, seed 2
      - 0.96
-     - 1.02
+     - 1.31
    * - ring
      - 1.69
-     - 2.69
+     - 2.26
    * - reset_random
      - 1.01
-     - 1.11
+     - 1.06
    * - reset_sweep
      - 1.50
-     - 1.59
+     - 1.48
    * - total
      - 16.18
-     - 22.41
+     - 22.74
 
-The run ``cases`` grows from 145 to 388 us of simulated time, most of it in
+The run ``cases`` grows from 145 to 395 us of simulated time, most of it in
 the 47 placements of ``group_place_at_pick``.
 
 Not checked
