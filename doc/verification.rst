@@ -265,15 +265,14 @@ chosen acceptance.
 
 ``+picker=NAME`` runs one group of picker cases after the calibration
 (``coefficient``, ``hold``, ``clear``, ``place``, ``wait``, ``removal`` or
-``soft``),
-so that each group can be shown failing on its own.
+``soft``), so that each group can be shown failing on its own.
 
-Three checks rest on the bench's own timing. The write cycle is defined by
-the acceptance that wins against a ``GROUP`` clear, so the outcome "the
-acceptance wins" of that case is not itself checked. The peak rule for the
-offered lag against a placed group (P outside L_g-1 to L_g+2) is checked only
-as taps that do not overlap, because the bench reads no profile in these
-cases. The dwell latency after a ``CONTROL`` write is not checked.
+Three outcomes are checked only in part. The write cycle is defined by the
+acceptance that wins against a ``GROUP`` clear, so that outcome is used
+rather than checked. The peak rule against a placed group (P outside L_g-1
+to L_g+2) is checked as taps that do not overlap, because the bench reads no
+profile in these cases. The dwell latency after a ``CONTROL`` write is not
+checked.
 
 Surviving mutants
 -----------------
