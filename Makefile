@@ -229,11 +229,11 @@ fourstate-fails:
 
 # every swept reset offset and random start states, and each new check once inverted
 .PHONY: resets resets-fails
-resets:
-	tests/resets/run.sh
+resets: patched
+	tests/resets/run.sh --design $(PATCHED)/design.json
 
-resets-fails:
-	tests/resets/broken.sh
+resets-fails: patched
+	tests/resets/broken.sh --design $(PATCHED)/design.json
 
 # tables of the integration notes from the signed-off run, named by RUN
 .PHONY: integration-tables

@@ -1,13 +1,18 @@
 #!/bin/bash
-# usage: tests/resets/broken.sh [--work DIR]
+# usage: tests/resets/broken.sh [--work DIR] [--design FILE]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 work=build/resets_broken
-if [ "${1:-}" = "--work" ]; then
-  work=$2
-fi
+design=design.json
+while [ $# -gt 0 ]; do
+  case $1 in
+    --work) work=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
+    *) echo "usage: $0 [--work DIR] [--design FILE]"; exit 2 ;;
+  esac
+done
 
 # +broken=N inverts the expected outcome of check N alone, so each run must
 # fail with that check's own message. A run's further plusargs follow the
@@ -39,7 +44,7 @@ checks=(
   "24 cases,picker=soft soft reset with the update taken in cycle"
 )
 
-tests/resets/run.sh --work "$work" --build-only || exit 1
+tests/resets/run.sh --work "$work" --design "$design" --build-only || exit 1
 status=0
 for entry in "${checks[@]}"; do
   read -r check test expected <<< "$entry"
