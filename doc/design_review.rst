@@ -236,3 +236,77 @@ S6.
        top's grid.
      - The layout check tests the abstract's M7 in both orientations; it
        passes on the abstract of run ``route-1``.
+
+Interface review after release 1.3
+----------------------------------
+
+A reading of the interface against the RTL of release 1.3 looked for
+requests that meet on one register, handshake, group or port where the
+interface gave no outcome, or one that the RTL did not give. Cases I1, I2
+and I6 were missing outcomes and are now stated. I3, I4 and I5 were outcomes
+that the RTL did not give, and the functional ECO of release 1.4 corrects
+them (``eco/rtl.patch``, stage ``6_2_functional``). Each test names its
+bench run and task, and its results on both RTL versions are in
+``runs/interface_cases.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - checked by
+   * - I1
+     - A write or read request that follows an accepted request's status
+       nibble by 0 to 2 idle nibbles gets status 2, at any address. The
+       interface gave neither the spacing nor the clock ratio behind it.
+     - low
+     - Stated. Interface, Register ring.
+     - ``ring``: ``request_spacing_cases`` at 0 to 4 idle nibbles for every
+       pair of write and read. ``reset_sweep``: ``command_then_request``,
+       now exact.
+   * - I2
+     - A collect less than 3 idle nibbles behind a register read request gets
+       status 3. The interface said only "within a few core cycles".
+     - low
+     - Stated. Interface, Register ring.
+     - ``ring``: ``collect_spacing_cases`` at 0 to 4 idle nibbles.
+   * - I3
+     - A ``GROUP`` clear in the cycle in which a pick finishes frees the
+       group one cycle before its removal is queued, so the update for that
+       group leaves first and the equalizer then drops the taps it was just
+       given.
+     - high
+     - The group whose removal is requested holds the update back until the
+       removal is queued. Functional ECO.
+     - ``cases``: ``group_clear_at_pick`` at core cycle offsets -6 to +6. It
+       fails on release 1.3 at offset -2.
+   * - I4
+     - A resync leaves the history fill, so ``history_full`` stays 1 and one
+       more sweep can run on words from before the resync.
+     - medium
+     - The resync clears the word count. Functional ECO.
+     - ``resets``: ``resync_history``. It fails on release 1.3.
+   * - I5
+     - A group placed by a ``GROUP`` write during the last sweep, after its
+       lags were compared, or while the pick waits behind a removal, can
+       overlap the offered lag.
+     - high
+     - The peak is checked against every group placed when the update is
+       offered, and the update is dropped as when no group is free.
+       Functional ECO.
+     - ``cases``: ``group_place_at_pick`` through the last sweep and
+       ``group_place_in_wait``. They fail on release 1.3 at offsets -35 and
+       -1.
+   * - I6
+     - A ``COEF`` write in the cycle of an accepted update of its group has no
+       effect, a ``hold`` written during a last sweep still lets it swap,
+       ``dwell`` applies with a latency, and a soft reset keeps
+       ``STATUS.started``. The interface gave none of these.
+     - low
+     - Stated. Interface, Registers, Profile read-out and Where requests meet.
+     - ``cases``: ``coefficient_at_accept`` and ``hold_in_last_sweep``.
+       ``resets``: ``resync_history`` for ``STATUS.started``. The dwell
+       latency is not tested.

@@ -185,7 +185,9 @@ all four groups by ``rst_n`` and by a soft reset, and for group g by a write of
 Queued removals are offered one at a time, lowest group first, from the second
 core cycle after a soft reset ends or the third after ``rst_n`` ends in the
 core, and always before the next group update.
-A removal changes nothing in the profiler, whose group was already cleared.
+A removal changes nothing in the profiler. Its group was cleared when the
+removal was queued, unless a later ``GROUP`` write placed it again (see
+Where requests meet).
 
 Register ring
 -------------
@@ -499,12 +501,25 @@ Where requests meet
    * - update accepted and ``GROUP`` write of the same group in the same cycle
      - the acceptance wins
    * - soft reset with an update offered
-     - ``tap_valid`` falls in the next cycle and the offer is dropped, groups, coefficients, history, sweeps and dwell are cleared, and removals of all four groups are queued
+     - ``tap_valid`` falls in the next cycle and the offer is dropped, groups, coefficients, history, sweeps and dwell are cleared, and removals of all four groups are queued. An update accepted in the cycle in which the soft reset is written is removed again by those removals
    * - resync with an update offered
      - the offer stays, and the history refills before the next sweep
    * - resync while the history is full
      - ``history_full`` falls, and no sweep starts until the history holds 10
-       words from the new start word on. A sweep already running completes
+       words from the new start word on. A sweep already running completes,
+       and if it is the last of its dwell it swaps and may offer an update
+   * - resync with a removal offered
+     - the removal stays at the port until it is accepted
+   * - ``GROUP[g]`` write with ``placed`` 1 while a removal of group g is queued or offered
+     - group g is placed at the written lag and the removal is still sent
+       once, so the equalizer drops the taps of a group that the profiler
+       keeps placed
+   * - ``COEF`` write of group g while an update of group g is offered
+     - the coefficient is set, and cleared again when the update is accepted
+   * - ``GROUP`` writes that place two groups at overlapping lags
+     - both groups are placed, and the canceller adds both estimates
+   * - register read in the cycle of an accepted update or an LMS update
+     - the read returns the value from before the update
    * - ``GROUP[g]`` write with ``placed`` 0 in the cycle in which the pick of a dwell finishes
      - the removal of group g is offered first, and the update, which may be
        for group g, follows its acceptance
