@@ -277,10 +277,15 @@ checked.
 Surviving mutants
 -----------------
 
-Three drawn mutants survive in every sign-off run. Each was applied by hand
+Three drawn mutants survived in every sign-off run of release 1.3. The
+patched RTL of release 1.4 changes the draw: in run ``eco-w2`` two survive,
+6 and 94, which is the snapshot mutant numbered 95 before, and the
+``reset_last`` mutant is not drawn. Each was applied by hand
 to a copy of the RTL, and the ports ``tap_valid``, ``tap_data``, ``ring_out``
 and ``scan_out`` were recorded at every core and ring edge over all ten bench
-runs and five more seeds: they equal those of the unchanged RTL. The mutated
+runs and five more seeds of release 1.3: they equal those of the unchanged
+RTL. That comparison was not repeated on the RTL and testbench of release
+1.4, where the arguments below were only read again. The mutated
 design reaches the testbench as a flat netlist, so an assertion on an
 internal signal cannot be bound to it.
 
@@ -296,7 +301,8 @@ internal signal cannot be bound to it.
        that a sweep or a profile read asked for, and a read never changes the
        macro's contents. An idle read changes ``rdata_out`` only in cycles in
        which nothing takes it, so only the macro's activity changes.
-   * - 95, ``shifts_left != 0`` stuck at 1 (``rtl/snapshot.sv`` line 73)
+   * - 95 (94 in release 1.4), ``shifts_left != 0`` stuck at 1
+       (``rtl/snapshot.sv`` line 73)
      - ``shifts_left`` wraps from 0 to 31 after a sweep and the snapshot
        shifts zeros between sweeps. Every sweep reloads the snapshot from the
        history and restarts the count, and the macro write follows the sweep
