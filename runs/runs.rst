@@ -230,13 +230,50 @@ macros rest on their typical-only model and are estimates.
      - 0
      - 0 router, 0 deck, 0 opens
      - 74,670 cells, 10,766 um2 of cells, 57.9%
+   * - ``func-1``
+     - c2b9da0 and ``eco/rtl.patch``
+     - functional ECO on ``eco-8``, flow report
+     - -125.5
+     - -4,026
+     - met
+     - not reported
+     - 0 router
+     - 218 cells added
+   * - ``func-2``
+     - c2b9da0 and ``eco/rtl.patch``
+     - functional ECO on ``eco-8``, flow report
+     - -58.3
+     - -2,677
+     - met
+     - not reported
+     - 0 router
+     - 283 cells added
+   * - ``func-3``
+     - c2b9da0 and ``eco/rtl.patch``
+     - functional ECO on ``eco-8``, flow report; sign-off ``eco-w1``
+     - +3.6 (coupled -6.6)
+     - 0
+     - met
+     - not reported
+     - 0 router
+     - 354 cells added
+   * - ``func-4``
+     - c2b9da0 and ``eco/rtl.patch``
+     - functional ECO on ``eco-8``; sign-off ``eco-w2``
+     - +7.2 (coupled +3.9)
+     - 0
+     - +4.9 at FF
+     - not reported
+     - 0 router, 0 deck, 0 opens
+     - 75,024 cells, 10,805 um2 of cells, 58.1%
 
 The records are :doc:`first_synthesis` (``synth-r16`` and ``synth-r8``),
 :doc:`first_placement` (``place-1`` and ``place-2``), :doc:`clock_trees`
 (``cts-a`` to ``cts-c``), :doc:`first_route` and :doc:`first_signoff`
 (``route-1``), :doc:`second_route` (``route-2`` and its ECO runs), :doc:`release_1_0`, :doc:`third_route` (``eco-5``, ``route-3``,
 ``eco-6`` to ``eco-8``, ``reroute-a`` and ``reroute-b``), :doc:`release_1_1`,
-:doc:`release_1_2` and :doc:`release_1_3` (``eco-9`` and ``release-1.3``). The final stage's drop estimate (``drop-probe`` and
+:doc:`release_1_2`, :doc:`release_1_3` (``eco-9`` and ``release-1.3``) and
+:doc:`functional_eco` (``func-1`` to ``func-4``, ``eco-w1`` and ``eco-w2``). The final stage's drop estimate (``drop-probe`` and
 ``final-drop``) is in :doc:`drop_estimate`. Timing from ``route-1`` on is on extracted
 parasitics with propagated clocks.
 
