@@ -11,56 +11,62 @@ project's own Yosys and OpenROAD flow driven by make.
 
 ![routed layout: registers coloured by unit, logic grey, macros black](runs/route.png)
 
-The block is signed off: run `release-1.3`, a whole `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of commit 252de5a (tag
-`v1.3`) with an empty build folder, rebuilt every stage and gave SIGNOFF PASS
-with 28 checks passed (the record compared) and six not applicable (lock,
-frozen, antenna, rebuilt, levels, faults), and every one of the project's
-own checks passed, the full reset sweeps, setup with every reserved M7 track
-wired (+5.7 ps) and the starting utilization (49.96% against 50%) among
-them. The lock check passed from a checkout beside the lock. The rebuilt
-database is that of run `eco-8` (the ECO stage of `flow/eco.tcl` on the
-routed database of `route-3`), equal in DEF and netlist to the one of
-`release-1.2`, and every figure equals that release's record
-(`runs/signoff.csv`). The record is
-[runs/release_1_3.rst](runs/release_1_3.rst). RTL freeze is declared at
-commit c2b9da0, and no functional ECO followed it.
+Release 1.4 is a functional ECO on release 1.3. The frozen RTL, flow and
+database stay as released (tag `v1.3`, run `release-1.3`): `make` still
+builds the ECO stage `6_1_eco` of run `eco-8`, `eco/rtl.patch` and
+`eco/tb.patch` change copies of the RTL and testbench in `build/patched/`,
+and the stage `6_2_functional` (`flow/functional.tcl`) adds 354 cells in
+fill gaps beside their cones, rewires 9 pins and gives 30 registers the SL
+flavor of the same footprint. It corrects three cases where requests meet
+and the RTL did not give the outcome that doc/interface.rst states
+(doc/design_review.rst, I3 to I5). On the ECO's database of run `func-4`,
+`signoff run signoff/eco/reflection_profiler.toml` (run `eco-w2`) passed
+29 checks, with antenna, rebuilt, levels and faults not applicable, and
+failed only `record`, which had no row for the new configuration yet; the
+rows of `runs/signoff.csv` come from a `--record` run on the same database.
+A whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout has not
+been run for release 1.4, so it is not signed off. The records are
+[runs/functional_eco.rst](runs/functional_eco.rst) and
+[runs/interface_cases.rst](runs/interface_cases.rst).
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| setup, both modes, SS 0.63 V 100 C, 5% OCV | met | +13.2 ps in `func` at SS (TT +166 ps, FF +231 ps); `shift` +6.6 ns | `release-1.3`, sign-off |
-| hold, both modes, SS, TT and FF | met | +5.0 ps at FF, +8.1 ps at TT, +14.5 ps at SS, both modes | `release-1.3`, sign-off |
-| setup with every reserved M7 track wired, coupling doubled | met | +5.7 ps | `release-1.3`, `make coupling` |
+| setup, both modes, SS 0.63 V 100 C, 5% OCV | met | +7.2 ps in `func` at SS (TT +165.8 ps, FF +229.4 ps); `shift` +6.6 ns | `eco-w2`, sign-off |
+| hold, both modes, SS, TT and FF | met | +4.9 ps at FF, +8.1 ps at TT, +14.4 ps at SS, both modes | `eco-w2`, sign-off |
+| setup with every reserved M7 track wired, coupling doubled | met | +3.9 ps | `func-4`, `make coupling` |
 | per-lane capture clock spread | at most 20 ps | 3.2 to 12.2 ps | `release-1.3`, own check |
 | per-lane insertion from the pin | at most 150 ps | 115.5 to 127.6 ps | `release-1.3`, own check |
-| lane port skew | at most 60 ps | 18.0 to 24.5 ps at SS | `release-1.3`, sign-off |
+| lane port skew | at most 60 ps | up to 24.5 ps at SS | `eco-w2`, sign-off |
 | core_clk skew | at most 80 ps | 54.1 ps over all 8,375 sinks | `release-1.3`, own check |
 | core_clk insertion | at most 350 ps | 308.5 ps | `release-1.3`, own check |
-| clock slew | at most 60 ps at TT | 29.3 ps | `release-1.3`, sign-off |
+| clock slew | at most 60 ps at TT | 29.3 ps | `eco-w2`, sign-off |
 | slew | at most 320 ps | 261.9 ps at SS, no pin over | `release-1.3`, sign-off |
 | SLVT share | at most 28% of cells | 6.2% | `release-1.3`, own check |
 | outline | rectangle 1.25:1, long side west, at most 22,644 um2 | die 134.592 x 168.240 um, 1.2500 | `release-1.3`, own check and sign-off |
 | starting utilization | 50% | 49.96% at floorplan, 57.9% routed | `release-1.3`, own check and sign-off |
 | pins | west lanes and tap port, north ring, south clock, reset, scan | as specified | `release-1.3`, own check |
-| routing layers | M1 to M7 signals, M8 and M9 supplies | met; 3.0 mm of M7 wire; 0 open nets | `release-1.3`, sign-off |
+| routing layers | M1 to M7 signals, M8 and M9 supplies | met; 3.0 mm of M7 wire; 0 open nets | `eco-w2`, sign-off |
 | reserved M7 tracks | no block shape on every third track | none in the routed database or in the abstract, placed and mirrored | `release-1.3`, own check |
-| DRC | no class beyond a stock block's | 0 markers judged, 0 router violations | `release-1.3`, sign-off |
-| static IR drop | 3% per rail, 2.0 mW per SRAM | VDD 0.79%, VSS 1.04%, with the Liberty's 7.9 mW per macro (estimate) | `release-1.3`, sign-off |
-| power | | 101.2 mW on the sustained workload at TT, 62.9 mW of it in the macros (estimate) | `release-1.3`, sign-off |
-| RTL comparison | every register and macro input | 7 of 7 items; 16 of 33,609 points on random runs | `release-1.3`, sign-off |
-| throughput | at least 15.8 lag updates per cycle | 15.977 | `release-1.3`, bench `workload` |
-| size | about 50,000 cells, at most 100,000 | 66,290 cells synthesized, 74,670 placed | `release-1.3`, sign-off |
-| coverage | 90% of lines and branches | 99.2% lines, 98.7% branches | `release-1.3`, sign-off |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | `release-1.3`, sign-off |
+| DRC | no class beyond a stock block's | 0 markers judged, 0 router violations | `eco-w2`, sign-off |
+| static IR drop | 3% per rail, 2.0 mW per SRAM | 1.04% on the worst rail, with the Liberty's 7.9 mW per macro (estimate) | `eco-w2`, sign-off |
+| power | | 101.2 mW on the sustained workload at TT, 62.9 mW of it in the macros (estimate) | `eco-w2`, sign-off |
+| RTL comparison | every register and macro input | 7 of 7 items against the patched RTL; `equiv` 6 of 6 against its synthesis | `eco-w2`, sign-off |
+| throughput | at least 15.8 lag updates per cycle | 15.977 | `eco-w2`, bench `workload` |
+| size | about 50,000 cells, at most 100,000 | 66,481 cells synthesized from the patched RTL, 75,024 placed | `eco-w2`, sign-off |
+| coverage | 90% of lines and branches | 99.2% lines, 98.7% branches | `eco-w2`, sign-off |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `eco-w2`, sign-off |
+| functional ECO | the [frozen] table and the ECO's own goals | 354 cells added, 30 resized, none moved or removed; `frozen` 10 of 10 | `eco-w2`, sign-off |
 
-The run names are those of `runs/runs.rst`. Timing that involves the macros
+The run names are those of `runs/runs.rst`. Rows that name `release-1.3`
+are the own layout checks, which read the hand-off views and have not been
+run on the functional ECO's database. Timing that involves the macros
 rests on their typical-only Liberty model and is an estimate. The block is
 flat, so flat timing across a hierarchy does not apply to it. The testbench's
 reflective channel places all four groups (run `reflections`, lines 1575 to
 1627 of the testbench) at RTL and on the final netlist (`gatesim` 24 of 24)
-in `release-1.3`; see doc/verification.rst.
+in `eco-w2`; see doc/verification.rst.
 
 ## Building and testing
 
@@ -111,7 +117,13 @@ content of its inputs changes, not their dates.
 
 The RTL is frozen at commit c2b9da0, the RTL of run `route-1`. From here an
 RTL change needs a reason from a report, a review or a failing test, named in
-its commit message. Coverage runs in CI.
+its commit message. Coverage runs in CI. The functional ECO of release 1.4
+changes the RTL only through `eco/rtl.patch`, whose reason is the failing
+tests that it names; `rtl/` stays as frozen, so that `make` rebuilds the
+released database. The sign-off rules read design.json for the RTL, so the
+ECO's configuration reads `build/patched/design.json`, which `make patched`
+writes with the copies' paths, and the bench, coverage, mutants, `equiv`,
+`rtl` and `gatesim` judge the patched RTL.
 
 ## Open items
 
@@ -119,15 +131,25 @@ its commit message. Coverage runs in CI.
   the shared `report_stage` of `flow/outputs.tcl` with other report names.
   They were left as they are, since editing them reruns every stage from
   placement.
-- Three mutants survive; doc/verification.rst gives the argument for each.
-  Two reset cases are reached only in part (a ring request against a soft
+- Release 1.4 has no whole `make signoff SIGNOFF_FLAGS=--release` from a
+  clean checkout yet, so it is not signed off. Its database and figures are
+  those of `func-4` and `eco-w2`.
+- Two mutants survive in the patched RTL's draw (6 and 94);
+  doc/verification.rst gives the argument for each. Two reset cases are reached only in part (a ring request against a soft
   reset or resync at its hand-over, and a running core that sees the ring
   alone enter reset), with the reasons in doc/verification.rst, Reset tests.
-- The bench runs `cases` and `resets` fail on the released RTL. Three cases
-  where requests meet (a `GROUP` clear against a finished pick, a resync
-  that keeps the history fill, and a group placed during a last sweep or a
-  waiting pick) give outcomes that the interface rules out, and wait for a
-  functional ECO (doc/verification.rst, Requests that meet).
+- With `tb/` and `rtl/` as frozen, the testbench is that of release 1.3.
+  The tests of the cases where requests meet are in `eco/tb.patch`, and its
+  runs `cases` and `resets` fail on the frozen RTL by design
+  (runs/interface_cases.rst).
+- A `GROUP[g]` write that places group g again while its removal is queued
+  or offered leaves the removal in place, so the equalizer drops the taps of
+  a group that the profiler reports placed (doc/interface.rst, Where
+  requests meet). The interface states it; the RTL does not prevent it.
+- Not tested: the `dwell` latency after a `CONTROL` write, two groups placed
+  at overlapping lags, and a register read in the cycle of an update. The
+  I5 test checks the offered taps against the placed groups, not the peak
+  against L-1 to L+2.
 - A ring packet cut short after its hop count escapes the CRC-8 check once
   in 256 cuts (specification, Register ring).
 - At the global route of `route-2`, 1,836 of 2,358 hold buffers sit on
