@@ -36,19 +36,19 @@ been run for release 1.4, so it is not signed off. The records are
 | setup, both modes, SS 0.63 V 100 C, 5% OCV | met | +7.2 ps in `func` at SS (TT +165.8 ps, FF +229.4 ps); `shift` +6.6 ns | `eco-w2`, sign-off |
 | hold, both modes, SS, TT and FF | met | +4.9 ps at FF, +8.1 ps at TT, +14.4 ps at SS, both modes | `eco-w2`, sign-off |
 | setup with every reserved M7 track wired, coupling doubled | met | +3.9 ps | `func-4`, `make coupling` |
-| per-lane capture clock spread | at most 20 ps | 3.2 to 12.2 ps | `release-1.3`, own check |
-| per-lane insertion from the pin | at most 150 ps | 115.5 to 127.6 ps | `release-1.3`, own check |
+| per-lane capture clock spread | at most 20 ps | 3.2 to 12.2 ps | `func-4`, own check |
+| per-lane insertion from the pin | at most 150 ps | 115.5 to 127.6 ps | `func-4`, own check |
 | lane port skew | at most 60 ps | up to 24.5 ps at SS | `eco-w2`, sign-off |
-| core_clk skew | at most 80 ps | 54.1 ps over all 8,375 sinks | `release-1.3`, own check |
-| core_clk insertion | at most 350 ps | 308.5 ps | `release-1.3`, own check |
+| core_clk skew | at most 80 ps | 54.2 ps over all 8,375 sinks | `func-4`, own check |
+| core_clk insertion | at most 350 ps | 309.5 ps | `func-4`, own check |
 | clock slew | at most 60 ps at TT | 29.3 ps | `eco-w2`, sign-off |
-| slew | at most 320 ps | 261.9 ps at SS, no pin over | `release-1.3`, sign-off |
-| SLVT share | at most 28% of cells | 6.2% | `release-1.3`, own check |
-| outline | rectangle 1.25:1, long side west, at most 22,644 um2 | die 134.592 x 168.240 um, 1.2500 | `release-1.3`, own check and sign-off |
-| starting utilization | 50% | 49.96% at floorplan, 57.9% routed | `release-1.3`, own check and sign-off |
-| pins | west lanes and tap port, north ring, south clock, reset, scan | as specified | `release-1.3`, own check |
+| slew | at most 320 ps | 261.9 ps at SS, no pin over | `eco-w2`, sign-off |
+| SLVT share | at most 28% of cells | 6.7% (4,999 of 75,024) | `func-4`, own check |
+| outline | rectangle 1.25:1, long side west, at most 22,644 um2 | die 134.592 x 168.240 um, 1.2500 | `func-4`, own check, and `eco-w2`, sign-off |
+| starting utilization | 50% | 49.96% at floorplan, 58.1% after the ECO | `func-4`, own check, and `eco-w2`, sign-off |
+| pins | west lanes and tap port, north ring, south clock, reset, scan | as specified | `func-4`, own check |
 | routing layers | M1 to M7 signals, M8 and M9 supplies | met; 3.0 mm of M7 wire; 0 open nets | `eco-w2`, sign-off |
-| reserved M7 tracks | no block shape on every third track | none in the routed database or in the abstract, placed and mirrored | `release-1.3`, own check |
+| reserved M7 tracks | no block shape on every third track | none in the routed database or in the abstract, placed and mirrored | `func-4`, own check |
 | DRC | no class beyond a stock block's | 0 markers judged, 0 router violations | `eco-w2`, sign-off |
 | static IR drop | 3% per rail, 2.0 mW per SRAM | 1.04% on the worst rail, with the Liberty's 7.9 mW per macro (estimate) | `eco-w2`, sign-off |
 | power | | 101.2 mW on the sustained workload at TT, 62.9 mW of it in the macros (estimate) | `eco-w2`, sign-off |
@@ -59,9 +59,10 @@ been run for release 1.4, so it is not signed off. The records are
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `eco-w2`, sign-off |
 | functional ECO | the [frozen] table and the ECO's own goals | 354 cells added, 30 resized, none moved or removed; `frozen` 10 of 10 | `eco-w2`, sign-off |
 
-The run names are those of `runs/runs.rst`. Rows that name `release-1.3`
-are the own layout checks, which read the hand-off views and have not been
-run on the functional ECO's database. Timing that involves the macros
+The run names are those of `runs/runs.rst`. The own checks of `func-4`
+(`tests/layout/run.sh` with an abstract of its database, scan shift on its
+netlist, the four-state run and the reset sweeps on the patched sources)
+all passed. Timing that involves the macros
 rests on their typical-only Liberty model and is an estimate. The block is
 flat, so flat timing across a hierarchy does not apply to it. The testbench's
 reflective channel places all four groups (run `reflections`, lines 1575 to
