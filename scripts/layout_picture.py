@@ -21,6 +21,7 @@ colours = {
     "u_picker": (204, 121, 167),
     "u_ring": (150, 60, 200),
     "u_registers": (170, 120, 220),
+    "functional_": (220, 20, 60),
 }
 other = (120, 120, 120)
 macro_colour = (40, 40, 40)

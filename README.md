@@ -9,7 +9,7 @@ taps. It is one flat block in ASAP7 at 1062.5 MHz, with eight
 `fakeregfile_64x64` accumulator macros, taken from RTL to sign-off with the
 project's own Yosys and OpenROAD flow driven by make.
 
-![routed layout: registers coloured by unit, logic grey, macros black](runs/route.png)
+![routed layout of run func-4: registers coloured by unit, the functional ECO's cells red, logic grey, macros black](runs/route.png)
 
 Release 1.4 is a functional ECO on release 1.3. The frozen RTL, flow and
 database stay as released (tag `v1.3`, run `release-1.3`): `make` still
