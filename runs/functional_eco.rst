@@ -167,6 +167,15 @@ rerouted. ``equiv`` proved the netlist against the patched synthesis, and
      - 24 of 24
      - 24 of 24
 
+A second run on the same database with ``--record`` (run ``eco-rec``) gave
+SIGNOFF PASS with 29 checks passed, and wrote the configuration's rows of
+``runs/signoff.csv``. The own checks on ``func-4`` passed: the layout and
+clock checks with an abstract of its database (core skew 54.2 ps, SLVT
+share 6.7%), scan shift through all 16 chains of its netlist, the four-state
+run, the reset sweeps and random start states on the patched sources
+(318 s), and ``tests/resets/broken.sh``, in which all 24 inverted checks
+failed.
+
 The slack lost at SS is on the canceller's window paths from the group lag
 registers, which each drive one more pin. Timing through the macros, the
 drop and the power rest on the macros' typical-only model and are
