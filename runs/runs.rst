@@ -266,6 +266,15 @@ macros rest on their typical-only model and are estimates.
      - not reported
      - 0 router, 0 deck, 0 opens
      - 75,024 cells, 10,805 um2 of cells, 58.1%
+   * - ``release-1.4``
+     - c2b9da0 and ``eco/rtl.patch``; 5a3ca3f, 23271c1
+     - ``make all`` from a clean checkout, then ``make signoff --release``; ``eco-8`` and ``func-4`` rebuilt
+     - +7.2 (coupled +3.9)
+     - 0
+     - +4.9 at FF
+     - not reported
+     - 0 router, 0 deck, 0 opens
+     - 75,024 cells, 10,805 um2 of cells, 58.1%
 
 The records are :doc:`first_synthesis` (``synth-r16`` and ``synth-r8``),
 :doc:`first_placement` (``place-1`` and ``place-2``), :doc:`clock_trees`
@@ -273,7 +282,8 @@ The records are :doc:`first_synthesis` (``synth-r16`` and ``synth-r8``),
 (``route-1``), :doc:`second_route` (``route-2`` and its ECO runs), :doc:`release_1_0`, :doc:`third_route` (``eco-5``, ``route-3``,
 ``eco-6`` to ``eco-8``, ``reroute-a`` and ``reroute-b``), :doc:`release_1_1`,
 :doc:`release_1_2`, :doc:`release_1_3` (``eco-9`` and ``release-1.3``) and
-:doc:`functional_eco` (``func-1`` to ``func-4``, ``eco-w1`` and ``eco-w2``). The final stage's drop estimate (``drop-probe`` and
+:doc:`functional_eco` (``func-1`` to ``func-4``, ``eco-w1``, ``eco-w2`` and
+``eco-rec``) and :doc:`release_1_4`. The final stage's drop estimate (``drop-probe`` and
 ``final-drop``) is in :doc:`drop_estimate`. Timing from ``route-1`` on is on extracted
 parasitics with propagated clocks.
 

@@ -19,13 +19,18 @@ and the stage `6_2_functional` (`flow/functional.tcl`) adds 354 cells in
 fill gaps beside their cones, rewires 9 pins and gives 30 registers the SL
 flavor of the same footprint. It corrects three cases where requests meet
 and the RTL did not give the outcome that doc/interface.rst states
-(doc/design_review.rst, I3 to I5). On the ECO's database of run `func-4`,
-`signoff run signoff/eco/reflection_profiler.toml` (run `eco-w2`) passed
-29 checks, with antenna, rebuilt, levels and faults not applicable, and
-failed only `record`, which had no row for the new configuration yet; the
-rows of `runs/signoff.csv` come from a `--record` run on the same database.
-A whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout has not
-been run for release 1.4, so it is not signed off. The records are
+(doc/design_review.rst, I3 to I5).
+
+Release 1.4 is signed off: run `release-1.4` rebuilt every stage in an
+empty build folder of a clean checkout (`make all` at commit 5a3ca3f), then,
+in the same folder with the checkout moved to commit 23271c1, which changes
+no input of a flow stage, `make signoff SIGNOFF_FLAGS=--release` gave
+SIGNOFF PASS with 29 checks passed (`frozen` 10 of 10, `equiv` and `record`
+among them) and lock, antenna, rebuilt, levels and faults not applicable,
+and every own check passed. The lock check passed from a checkout beside the
+lock. The rebuilt `6_1_eco` is that of `eco-8` and the functional ECO's
+database that of `func-4`, byte for byte. The records are
+[runs/release_1_4.rst](runs/release_1_4.rst),
 [runs/functional_eco.rst](runs/functional_eco.rst) and
 [runs/interface_cases.rst](runs/interface_cases.rst).
 
@@ -33,41 +38,38 @@ been run for release 1.4, so it is not signed off. The records are
 
 | target | specification | result | run |
 |---|---|---|---|
-| setup, both modes, SS 0.63 V 100 C, 5% OCV | met | +7.2 ps in `func` at SS (TT +165.8 ps, FF +229.4 ps); `shift` +6.6 ns | `eco-w2`, sign-off |
-| hold, both modes, SS, TT and FF | met | +4.9 ps at FF, +8.1 ps at TT, +14.4 ps at SS, both modes | `eco-w2`, sign-off |
-| setup with every reserved M7 track wired, coupling doubled | met | +3.9 ps | `func-4`, `make coupling` |
-| per-lane capture clock spread | at most 20 ps | 3.2 to 12.2 ps | `func-4`, own check |
-| per-lane insertion from the pin | at most 150 ps | 115.5 to 127.6 ps | `func-4`, own check |
-| lane port skew | at most 60 ps | up to 24.5 ps at SS | `eco-w2`, sign-off |
-| core_clk skew | at most 80 ps | 54.2 ps over all 8,375 sinks | `func-4`, own check |
-| core_clk insertion | at most 350 ps | 309.5 ps | `func-4`, own check |
-| clock slew | at most 60 ps at TT | 29.3 ps | `eco-w2`, sign-off |
-| slew | at most 320 ps | 261.9 ps at SS, no pin over | `eco-w2`, sign-off |
-| SLVT share | at most 28% of cells | 6.7% (4,999 of 75,024) | `func-4`, own check |
-| outline | rectangle 1.25:1, long side west, at most 22,644 um2 | die 134.592 x 168.240 um, 1.2500 | `func-4`, own check, and `eco-w2`, sign-off |
-| starting utilization | 50% | 49.96% at floorplan, 58.1% after the ECO | `func-4`, own check, and `eco-w2`, sign-off |
-| pins | west lanes and tap port, north ring, south clock, reset, scan | as specified | `func-4`, own check |
-| routing layers | M1 to M7 signals, M8 and M9 supplies | met; 3.0 mm of M7 wire; 0 open nets | `eco-w2`, sign-off |
-| reserved M7 tracks | no block shape on every third track | none in the routed database or in the abstract, placed and mirrored | `func-4`, own check |
-| DRC | no class beyond a stock block's | 0 markers judged, 0 router violations | `eco-w2`, sign-off |
-| static IR drop | 3% per rail, 2.0 mW per SRAM | 1.04% on the worst rail, with the Liberty's 7.9 mW per macro (estimate) | `eco-w2`, sign-off |
-| power | | 101.2 mW on the sustained workload at TT, 62.9 mW of it in the macros (estimate) | `eco-w2`, sign-off |
-| RTL comparison | every register and macro input | 7 of 7 items against the patched RTL; `equiv` 6 of 6 against its synthesis | `eco-w2`, sign-off |
-| throughput | at least 15.8 lag updates per cycle | 15.977 | `eco-w2`, bench `workload` |
-| size | about 50,000 cells, at most 100,000 | 66,481 cells synthesized from the patched RTL, 75,024 placed | `eco-w2`, sign-off |
-| coverage | 90% of lines and branches | 99.2% lines, 98.7% branches | `eco-w2`, sign-off |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `eco-w2`, sign-off |
-| functional ECO | the [frozen] table and the ECO's own goals | 354 cells added, 30 resized, none moved or removed; `frozen` 10 of 10 | `eco-w2`, sign-off |
+| setup, both modes, SS 0.63 V 100 C, 5% OCV | met | +7.2 ps in `func` at SS (TT +165.8 ps, FF +229.4 ps); `shift` +6.6 ns | `release-1.4`, sign-off |
+| hold, both modes, SS, TT and FF | met | +4.9 ps at FF, +8.1 ps at TT, +14.4 ps at SS, both modes | `release-1.4`, sign-off |
+| setup with every reserved M7 track wired, coupling doubled | met | +3.9 ps | `release-1.4`, `make coupling` |
+| per-lane capture clock spread | at most 20 ps | 3.2 to 12.2 ps | `release-1.4`, own check |
+| per-lane insertion from the pin | at most 150 ps | 115.5 to 127.6 ps | `release-1.4`, own check |
+| lane port skew | at most 60 ps | up to 24.5 ps at SS | `release-1.4`, sign-off |
+| core_clk skew | at most 80 ps | 54.2 ps over all 8,375 sinks | `release-1.4`, own check |
+| core_clk insertion | at most 350 ps | 309.5 ps | `release-1.4`, own check |
+| clock slew | at most 60 ps at TT | 29.3 ps | `release-1.4`, sign-off |
+| slew | at most 320 ps | 261.9 ps at SS, no pin over | `release-1.4`, sign-off |
+| SLVT share | at most 28% of cells | 6.7% (4,999 of 75,024) | `release-1.4`, own check |
+| outline | rectangle 1.25:1, long side west, at most 22,644 um2 | die 134.592 x 168.240 um, 1.2500 | `release-1.4`, own check, and `release-1.4`, sign-off |
+| starting utilization | 50% | 49.96% at floorplan, 58.1% after the ECO | `release-1.4`, own check, and `release-1.4`, sign-off |
+| pins | west lanes and tap port, north ring, south clock, reset, scan | as specified | `release-1.4`, own check |
+| routing layers | M1 to M7 signals, M8 and M9 supplies | met; 3.0 mm of M7 wire; 0 open nets | `release-1.4`, sign-off |
+| reserved M7 tracks | no block shape on every third track | none in the routed database or in the abstract, placed and mirrored | `release-1.4`, own check |
+| DRC | no class beyond a stock block's | 0 markers judged, 0 router violations | `release-1.4`, sign-off |
+| static IR drop | 3% per rail, 2.0 mW per SRAM | 1.04% on the worst rail, with the Liberty's 7.9 mW per macro (estimate) | `release-1.4`, sign-off |
+| power | | 101.2 mW on the sustained workload at TT, 62.9 mW of it in the macros (estimate) | `release-1.4`, sign-off |
+| RTL comparison | every register and macro input | 7 of 7 items against the patched RTL; `equiv` 6 of 6 against its synthesis | `release-1.4`, sign-off |
+| throughput | at least 15.8 lag updates per cycle | 15.977 | `release-1.4`, bench `workload` |
+| size | about 50,000 cells, at most 100,000 | 66,481 cells synthesized from the patched RTL, 75,024 placed | `release-1.4`, sign-off |
+| coverage | 90% of lines and branches | 99.2% lines, 98.7% branches | `release-1.4`, sign-off |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `release-1.4`, sign-off |
+| functional ECO | the [frozen] table and the ECO's own goals | 354 cells added, 30 resized, none moved or removed; `frozen` 10 of 10 | `release-1.4`, sign-off |
 
-The run names are those of `runs/runs.rst`. The own checks of `func-4`
-(`tests/layout/run.sh` with an abstract of its database, scan shift on its
-netlist, the four-state run and the reset sweeps on the patched sources)
-all passed. Timing that involves the macros
+The run names are those of `runs/runs.rst`. Timing that involves the macros
 rests on their typical-only Liberty model and is an estimate. The block is
 flat, so flat timing across a hierarchy does not apply to it. The testbench's
 reflective channel places all four groups (run `reflections`, lines 1575 to
 1627 of the testbench) at RTL and on the final netlist (`gatesim` 24 of 24)
-in `eco-w2`; see doc/verification.rst.
+in `release-1.4`; see doc/verification.rst.
 
 ## Building and testing
 
@@ -132,9 +134,10 @@ writes with the copies' paths, and the bench, coverage, mutants, `equiv`,
   the shared `report_stage` of `flow/outputs.tcl` with other report names.
   They were left as they are, since editing them reruns every stage from
   placement.
-- Release 1.4 has no whole `make signoff SIGNOFF_FLAGS=--release` from a
-  clean checkout yet, so it is not signed off. Its database and figures are
-  those of `func-4` and `eco-w2`.
+- The sign-off of release 1.4 ran in two steps in one build folder (the
+  stages from a clean checkout of 5a3ca3f, then `make signoff --release`
+  after a move to 23271c1 that changed no stage input), not as one
+  uninterrupted run of the final commit (runs/release_1_4.rst).
 - Two mutants survive in the patched RTL's draw (6 and 94);
   doc/verification.rst gives the argument for each. Two reset cases are reached only in part (a ring request against a soft
   reset or resync at its hand-over, and a running core that sees the ring
