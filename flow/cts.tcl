@@ -304,19 +304,23 @@ foreach pin $macro_pins {
     dict set macro_targets $macro [expr {$total / [llength $registers] - $macro_clock_advance}]
   }
 }
-# A BUFx4 ahead of a macro clock pin (25 fF) adds about 40 ps at SS, so
-# only a pin that is early by more than half of that gets one.
+# trims
+# A BUFx4 ahead of a macro clock pin (25 fF) adds 41 to 43 ps at SS, more
+# than twice the window. A pin early by more than half of that gets one, and
+# the trim is taken out again unless the pin's measured arrival after it is
+# nearer the schedule than before.
 set trim_master BUFx4_ASAP7_75t_$primary
 set trim_delay 40.0
+set settled {}
 for {set round 0} {$round < 12} {incr round} {
-  set inserted 0
+  set trials {}
   foreach pin $macro_pins {
     set macro [file dirname $pin]
     set miss [expr {[pin_arrival $pin] - [dict get $macro_targets $macro]}]
     if {$round == 0} {
       puts [format "%s: %.1f ps from its scheduled arrival before trimming" $pin $miss]
     }
-    if {$miss > -$trim_delay / 2} {
+    if {$miss > -$trim_delay / 2 || $pin in $settled} {
       continue
     }
     set iterm [[$block findInst $macro] findITerm [file tail $pin]]
@@ -325,18 +329,48 @@ for {set round 0} {$round < 12} {incr round} {
     insert_buffer -buffer_cell $trim_master -net [get_nets [[$iterm getNet] getName]] -load_pins [get_pins $pin] \
       -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
       -buffer_name $name -net_name ${name}_net
-    incr inserted
+    lappend trials [list $pin $iterm $name $miss]
   }
-  if {!$inserted} {
+  if {![llength $trials]} {
     break
   }
   estimate_parasitics -placement
+
+  set undone 0
+  foreach trial $trials {
+    lassign $trial pin iterm name before
+    set after [expr {[pin_arrival $pin] - [dict get $macro_targets [file dirname $pin]]}]
+    if {abs($after) < abs($before)} {
+      puts [format "%s: trim %s, %.1f ps to %.1f ps" $pin $name $before $after]
+      continue
+    }
+    puts [format "%s: trim %s taken out, %.1f ps would become %.1f ps" $pin $name $before $after]
+    set trim [$block findInst $name]
+    set input [[$trim findITerm A] getNet]
+    set output [[$trim findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $input
+    odb::dbInst_destroy $trim
+    odb::dbNet_destroy $output
+    lappend settled $pin
+    incr undone
+  }
+  if {$undone} {
+    estimate_parasitics -placement
+  }
 }
+set outside {}
 foreach pin $macro_pins {
   set macro [file dirname $pin]
   set miss [expr {[pin_arrival $pin] - [dict get $macro_targets $macro]}]
   puts [format "%s: %.1f ps from its scheduled arrival%s" $pin $miss \
     [expr {abs($miss) > $macro_clock_window ? ", outside the window" : ""}]]
+  if {abs($miss) > $macro_clock_window} {
+    lappend outside $pin
+  }
+}
+if {[llength $outside]} {
+  error "macro clock pins outside the +-$macro_clock_window ps window: $outside"
 }
 
 # chains by clock leaf

@@ -46,8 +46,10 @@ module peak_picker (
   // Each stage is clocked only in the cycles that carry a last sweep, about
   // 2% of the workload. A stage reads the one before it only in a valid
   // cycle, and a last sweep is 32 cycles in a row from cycle 0, so the
-  // values that cross from one sweep cycle to the next (previous_top,
-  // magnitude_14) are always loaded in the cycle before they are read.
+  // values that cross from one sweep cycle to the next (previous_top and
+  // magnitude_14, read with the next cycle's keys, and key[0], read with the
+  // previous cycle's quarters) are always loaded in the cycle before they
+  // are read.
   logic        key_valid;
   logic        quarter_valid;
   logic        key_clock;
