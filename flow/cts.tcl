@@ -313,13 +313,21 @@ set trim_master BUFx4_ASAP7_75t_$primary
 set trim_delay 40.0
 set settled {}
 for {set round 0} {$round < 12} {incr round} {
-  set trials {}
+  # every pin is measured before any trim of the round goes in, because
+  # wclk and rclk share their buffer's net
+  set misses [dict create]
   foreach pin $macro_pins {
-    set macro [file dirname $pin]
-    set miss [expr {[pin_arrival $pin] - [dict get $macro_targets $macro]}]
+    set miss [expr {[pin_arrival $pin] - [dict get $macro_targets [file dirname $pin]]}]
+    dict set misses $pin $miss
     if {$round == 0} {
       puts [format "%s: %.1f ps from its scheduled arrival before trimming" $pin $miss]
     }
+  }
+
+  set trials {}
+  foreach pin $macro_pins {
+    set macro [file dirname $pin]
+    set miss [dict get $misses $pin]
     if {$miss > -$trim_delay / 2 || $pin in $settled} {
       continue
     }
