@@ -213,3 +213,8 @@ hold-buffers: $(BUILD)/$(FINAL).odb
 
 power-groups: $(BUILD)/$(FINAL).odb
 	python3 scripts/power_groups.py --run $(SIGNOFF_RUN) --netlist $(BUILD)/$(FINAL).v
+
+# cells that the floorplan stage adds to the synthesized netlist
+.PHONY: floorplan-cells
+floorplan-cells: $(BUILD)/2_1_floorplan.odb
+	SYNTH_NETLIST=$(BUILD)/1_synth.v FLOORPLAN_DB=$(BUILD)/2_1_floorplan.odb $(OPENROAD) scripts/floorplan_cells.tcl

@@ -337,7 +337,7 @@ for {set round 0} {$round < 12} {incr round} {
     insert_buffer -buffer_cell $trim_master -net [get_nets [[$iterm getNet] getName]] -load_pins [get_pins $pin] \
       -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
       -buffer_name $name -net_name ${name}_net
-    lappend trials [list $pin $iterm $name $miss]
+    lappend trials [list $pin $iterm $miss]
   }
   if {![llength $trials]} {
     break
@@ -346,16 +346,24 @@ for {set round 0} {$round < 12} {incr round} {
 
   set undone 0
   foreach trial $trials {
-    lassign $trial pin iterm name before
+    lassign $trial pin iterm before
     set after [expr {[pin_arrival $pin] - [dict get $macro_targets [file dirname $pin]]}]
+    set output [$iterm getNet]
+    set trim NULL
+    foreach other [$output getITerms] {
+      if {[$other isOutputSignal]} {
+        set trim [$other getInst]
+      }
+    }
+    if {$trim eq "NULL"} {
+      error "no trim drives $pin"
+    }
     if {abs($after) < abs($before)} {
-      puts [format "%s: trim %s, %.1f ps to %.1f ps" $pin $name $before $after]
+      puts [format "%s: trim %s, %.1f ps to %.1f ps" $pin [$trim getName] $before $after]
       continue
     }
-    puts [format "%s: trim %s taken out, %.1f ps would become %.1f ps" $pin $name $before $after]
-    set trim [$block findInst $name]
+    puts [format "%s: trim %s taken out, %.1f ps would become %.1f ps" $pin [$trim getName] $before $after]
     set input [[$trim findITerm A] getNet]
-    set output [[$trim findITerm Y] getNet]
     $iterm disconnect
     $iterm connect $input
     odb::dbInst_destroy $trim
