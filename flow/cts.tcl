@@ -344,10 +344,14 @@ for {set round 0} {$round < 12} {incr round} {
   }
   estimate_parasitics -placement
 
+  # all trials are read before any is taken out, for the same reason
+  set afters [lmap trial $trials {
+    set pin [lindex $trial 0]
+    expr {[pin_arrival $pin] - [dict get $macro_targets [file dirname $pin]]}
+  }]
   set undone 0
-  foreach trial $trials {
+  foreach trial $trials after $afters {
     lassign $trial pin iterm before
-    set after [expr {[pin_arrival $pin] - [dict get $macro_targets [file dirname $pin]]}]
     set output [$iterm getNet]
     set trim NULL
     foreach other [$output getITerms] {
