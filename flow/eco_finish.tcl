@@ -76,6 +76,52 @@ puts "eco detailed route violations [marker_count $drc]"
 
 # fill, database and reports of the patched block
 write_stage_outputs 6_1_eco
+
+# slew on the final wires
+# The repair rounds cannot mend a slew that only the extraction of the final
+# wires shows: in a rerun of rec-2's ECO an INVx1 driving 75 um to an output
+# buffer read 321 ps against 320, and repair_design found it and changed
+# nothing. The driver of each pin over its limit takes the next faster
+# flavor of its cell, which keeps its footprint and pins, so no wire moves.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex [regexp -all -inline {\S+} $line] 0]
+    }
+  }
+  return $pins
+}
+
+set faster {R L L SL}
+set swapped 0
+foreach round {1 2} {
+  set drivers {}
+  foreach name [slew_violators] {
+    set net [get_nets -of_objects [get_pins $name]]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      lappend drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    }
+  }
+  foreach inst [lsort -unique $drivers] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base flavor]} {
+      puts "slew: [$inst getName] ($master) has no faster flavor"
+      continue
+    }
+    set new [[ord::get_db] findMaster $base[dict get $faster $flavor]]
+    puts "slew: [$inst getName] $master to [$new getName]"
+    $inst swapMaster $new
+    incr swapped
+  }
+}
+if {$swapped} {
+  write_stage_outputs 6_1_eco
+}
+puts "slew: $swapped drivers swapped, [llength [slew_violators]] pins over the limit"
 report_stage 6_1_eco
 report_design_area
 log_time
