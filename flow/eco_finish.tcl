@@ -74,15 +74,23 @@ if {[llength $named]} {
 }
 puts "eco detailed route violations [marker_count $drc]"
 
-# fill, database and reports of the patched block
-write_stage_outputs 6_1_eco
-
 # slew on the final wires
 # The repair rounds cannot mend a slew that only the extraction of the final
 # wires shows: in a rerun of rec-2's ECO an INVx1 driving 75 um to an output
 # buffer read 321 ps against 320, and repair_design found it and changed
 # nothing. The driver of each pin over its limit takes the next faster
 # flavor of its cell, which keeps its footprint and pins, so no wire moves.
+# The wires are extracted in a session of their own: a DEF written after an
+# extraction in this session lost the patches of 19 wires (run cand-1.5).
+write_db $build/6_1_eco_slew.odb
+set work $build/6_1_eco_slew
+set ::env(EXTRACT_DB) $build/6_1_eco_slew.odb
+set ::env(EXTRACT_WORK) $work
+exec openroad -exit -no_init flow/extract.tcl > $work.log 2>@1
+foreach corner $corners {
+  read_spef -corner $corner $work/empty_tracks.spef
+}
+
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -118,10 +126,10 @@ foreach round {1 2} {
     incr swapped
   }
 }
-if {$swapped} {
-  write_stage_outputs 6_1_eco
-}
 puts "slew: $swapped drivers swapped, [llength [slew_violators]] pins over the limit"
+
+# fill, database and reports of the patched block
+write_stage_outputs 6_1_eco
 report_stage 6_1_eco
 report_design_area
 log_time
