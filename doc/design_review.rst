@@ -441,17 +441,20 @@ harness of its own, and ran the testbench's benches on the gated RTL.
        43 ps, and a pin 20 to 23 ps early would end as late. Trims are
        never undone.
      - low
-     - None in this release: no pin needed a trim in ``rec-2``. A trim
-       ahead of each macro's buffer (about 31 ps) is the proposed fix.
-     - ``flow/cts.tcl`` log, own clock check
+     - ``flow/cts.tcl`` measures every macro pin before a round's trims,
+       takes a trim out again unless its pin came nearer the schedule,
+       and fails the stage when a pin ends outside its window. No pin of
+       ``cand-1.5`` needed a trim.
+     - ``flow/cts.tcl`` log; scratch runs ``trim-69``, ``trim-111`` and
+       ``trim-undo`` (runs/candidate_1_5.rst)
    * - G4
      - The specification text omitted the first key of cycle c+1, which
        the third stage reads, and gave 818 flops where the netlist has 813.
      - low
-     - Specification corrected. The comment in ``rtl/peak_picker.sv``
-       names two of the three values too; it stays as it is, so that
-       ``rtl/`` is the RTL of ``rec-2``.
-     - specification
+     - Specification corrected, and the comment in
+       ``rtl/peak_picker.sv`` names all three values. The netlist is
+       unchanged.
+     - specification; ``1_synth.v`` of ``cand-1.5`` equal to ``rec-2``'s
 
 The reader showed no fault in the values that cross picker stages or
 sweep cycles, for first and last sweep cycles, back-to-back dwells, a

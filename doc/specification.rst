@@ -335,8 +335,10 @@ port's buffer and in parallel with it on the port's net, one BUFx24 for each
 macro column on its net, and a BUFx16f beside each macro's clock pins.
 Column wires on the port buffer's own net slowed the flops' tree as well,
 and a buffer after the port buffer made the macros 12 to 26 ps late. A
-BUFx4 delay buffer, about 40 ps at SS ahead of the macro's 25 fF clock pin,
-goes ahead of a pin that arrives more than 20 ps before t - A. Taps on the
+BUFx4 delay buffer, 39 to 43 ps at SS ahead of the macro's 25 fF clock
+pin, is tried ahead of a pin that arrives more than 20 ps before t - A. It
+stays only if the pin's measured arrival then lies nearer t - A, and the
+tree stage fails when any macro pin ends outside its window. Taps on the
 register tree itself came too late even from its root nets, because its upper levels pass
 far from the macros, and the tree builder, given the macros, hung the clock
 gates on their branch (runs/power_area_recovery.rst).

@@ -303,6 +303,35 @@ macros rest on their typical-only model and are estimates.
      - 0
      - 0 router, 0 deck, 0 opens; slew 340 ps on 13 pins
      - 69,023 cells, 10,385 um2 of cells, 56.2%; 96.46 mW
+   * - ``trim-69``, ``trim-111``, ``trim-undo``
+     - folded RTL with the picker's stage clocks; 4de133b, one setting
+       changed each
+     - tree stage on ``rec-2``'s placement
+     -
+     -
+     -
+     -
+     -
+     - macro trims kept (``trim-69``), a pin outside the window failing
+       the stage (``trim-111``), trims taken out (``trim-undo``)
+   * - ``eco-check``
+     - the same; 4de133b
+     - ECO stage on ``rec-2``'s ``6_final``
+     - met (flow report)
+     - 0
+     -
+     -
+     - 0 router; slew 321.1 ps on one pin
+     - 69,025 cells, 10,385 um2 of cells
+   * - ``cand-1.5``
+     - the same; 301d5de, tree stage on 4de133b, ECO stage on 47b93ee
+     - ECO stage, ``make signoff`` and ``cand-1.5-record``
+     - +9.3
+     - 0
+     - +4.1 at FF
+     - 0
+     - fails ``routing``, ``drc``, ``lvs`` (wire patches lost in the ECO stage's second write)
+     - 69,025 cells, 10,385 um2 of cells; 96.46 mW
 
 The records are :doc:`first_synthesis` (``synth-r16`` and ``synth-r8``),
 :doc:`first_placement` (``place-1`` and ``place-2``), :doc:`clock_trees`
@@ -315,7 +344,10 @@ The records are :doc:`first_synthesis` (``synth-r16`` and ``synth-r8``),
 (``rebuild-1.4``, ``rec-base``, ``rec-p1``, ``rec-c1`` to ``rec-c8``,
 ``cts-t1``, ``cts-t2``, ``rec-r1``, ``activity-1``, ``fold-check``,
 ``gate-func``, ``rec-1``, ``rec-2``, ``rec-2-power``, ``rec-2-record`` and
-``broken-rec-2``). The final stage's drop estimate (``drop-probe`` and
+``broken-rec-2``), and :doc:`candidate_1_5` (``floorplan-cells-1``,
+``trim-69``, ``trim-111``, ``trim-undo``, ``eco-check``, ``eco-swap``,
+``eco-swap-2``, ``lvs-fix``, ``drc-fix``, ``cand-1.5`` and
+``cand-1.5-record``). The final stage's drop estimate (``drop-probe`` and
 ``final-drop``) is in :doc:`drop_estimate`. Timing from ``route-1`` on is on extracted
 parasitics with propagated clocks.
 

@@ -13,9 +13,12 @@ project's own Yosys and OpenROAD flow driven by make.
 
 ## Status
 
-Release 1.4 is signed off (run `release-1.4`, tag `v1.4`). Release 1.5, the
-block's first power and area recovery, is in progress. It
-is a new implementation of the released function from one RTL and one flow:
+Release 1.4 is signed off (run `release-1.4`, tag `v1.4`, commit 6a7e29b).
+Release 1.5, the block's first power and area recovery, is not signed
+off. Its development run `cand-1.5` passed every check of the sign-off
+command but `lvs`, `drc` and `routing`, which failed on one cause, fixed
+in 782fb60 but not yet run through the flow (runs/candidate_1_5.rst). Release 1.5 is a new
+implementation of the released function from one RTL and one flow:
 
 - `rtl/` and `tb/` hold the RTL and testbench of release 1.4, with the
   functional ECO's patches folded in. The testbench is held as released.
@@ -25,11 +28,15 @@ is a new implementation of the released function from one RTL and one flow:
 - The macros' clock pins are scheduled 90 ps (SS) ahead of their registers
   on a short tree of their own, so that clock arrival rather than hold
   buffers covers their 50 ps hold time (doc/specification.rst, Macro clock
-  schedule).
+  schedule). A delay buffer ahead of a macro pin stays only where it brings
+  the pin nearer its schedule, and the tree stage fails on a pin outside
+  its window.
 - The peak picker's three compare stages are clocked only in the cycles of
   a last sweep, core clock leaves are driven by BUFx12 instead of BUFx16f,
   timing-driven global placement repairs only virtually, and the synthesis
   buffers are removed before placement.
+- The ECO stage repairs slew with `scan_en` free, and a driver still over
+  the slew limit on the final extraction takes a faster flavor of its cell.
 - Every stage reports through the shared `report_stage`, and
   `scripts/check_floorplan.tcl` reads the routed database as well (`make
   check-floorplan-final`, part of `make signoff`).
@@ -132,6 +139,7 @@ needs for its sign-off checks.
 | `make signoff` | the whole flow, `signoff run signoff/reflection_profiler.toml -D final=6_1_eco`, the coupling stage, and the own checks below; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures, and `SIGNOFF_FLAGS=--release` applies the release bars, in a run of its own |
 | `make check-floorplan`, `make check-floorplan-final` | hold the placed or the final database to the floorplan and scan targets; `make check-floorplan-fails` shows the check failing on a damaged copy |
 | `make hold-buffers` | hold buffers of the final database by class: scan inputs, macro inputs, lane pin registers to FIFO entries, other paths (`HOLD_DB` names another database) |
+| `make floorplan-cells` | cells that the floorplan stage adds to the synthesized netlist, by master, and the masters whose Liberty area differs from their footprint |
 | `make power-groups` | power of a sign-off run by group: clock network, registers, combinational logic, macros and leakage, with the registers that hold their value on the workload (`SIGNOFF_RUN` names another run) |
 | `tests/layout/run.sh` | own checks on the routed database: lane capture spread and insertion, core skew and insertion with each macro pin against its schedule, SLVT share, outline, starting utilization, pin sides and order, reserved M7 tracks in the layout and the abstract; `tests/layout/broken.sh` shows each failing on a damaged input |
 | `tests/fourstate/run.sh` | four-state simulation: no control output unknown after reset, lane clocks starting late |
@@ -173,36 +181,38 @@ its commit message.
 
 ## Open items
 
-- Release 1.5 is not signed off. Its release run, one uninterrupted
-  `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the final
-  commit, has not been made. The sign-off command takes `--release` and
-  `--record` only in separate runs, so `rec-2`'s figures were recorded
-  first, in a run of their own on its database
-  (runs/power_area_recovery.rst).
-- In `rec-2` the sign-off command failed one check, `electrical`: 13
-  scan-enable pins had up to 340 ps of slew at SS against 320 ps, on one
-  BUFx2 leaf of the `scan_en` fanout tree that drives 16 pins over 50 um.
-  The ECO stage's slew repair ran with `scan_en` held at 0 and skipped that
-  tree. It now releases `scan_en` for the slew repair (1d6f7a3), and the
-  same repair on `rec-2`'s database cleared all 13 pins with 5 buffers, but
-  no flow run has yet been made with it.
-- The own layout check reads a starting utilization of 50.03% in `rec-2`
-  against at most 50%: the floorplan holds 10,999.8 um2 of cells and
-  macros in the frozen core of 21,986.3 um2, where release 1.4 held 49.96%.
-  The outline stays frozen, since the synthesized area moved by -0.12%,
-  less than the 1% that would size it again. While the clean database
-  fails that item, `tests/layout/broken.sh` cannot show the narrowed-core
-  damage failing it, and reports FAIL for that case (run `broken-rec-2`).
+- Release 1.5 is not signed off. In `cand-1.5` the ECO stage wrote its
+  outputs a second time after an extraction in the same session, and the
+  DEF, from which the GDS is streamed, lost wire patches: the sign-off
+  command's `lvs` check found 19 shapes of the database missing from the
+  GDS, `drc` the vias and corners that the patches had covered, and
+  `routing` the same in the database. The stage now extracts in a
+  session of its own and writes once (782fb60).
+  On `eco-check`'s database that passed `lvs` and `drc` alone (run
+  `lvs-fix`), but the ECO stage of 782fb60 has not run in the flow. Still to do: `make signoff` of
+  the candidate in the cached build folder (from the ECO stage), its record
+  in a `--record` run of its own, and then one uninterrupted `make signoff
+  SIGNOFF_FLAGS=--release` from a clean checkout of the commit that holds
+  that record. `runs/signoff.csv` holds the record of `rec-2` until then.
+- The own layout check reads a starting utilization of 50.03% against at
+  most 50% (release 1.4: 49.96%). The floorplan stage adds the same
+  42.7 um2 to the synthesized netlist as in release 1.4 (38.1 um2 of macro
+  footprint over the Liberty area and 4.7 um2 of tie cells); the rise is
+  the peak picker's 13.6 um2 of growth after its stage clocks went in. The
+  16 `scan_out` ties and their buffers (1.9 um2), which the scan stage
+  replaces, and three picker flops that hold a constant (1.0 um2) serve no
+  function, but without them the floorplan would still read 50.02%, and
+  the die cannot grow under the limit of 22,644 um2. While the clean
+  database fails that item, `tests/layout/broken.sh` cannot show the
+  narrowed-core damage failing it (run `broken-rec-2`).
+- Three flops of the peak picker (`u_picker.quarter_slot[1][2]`, `[2][3]`
+  and `[3][2]`) hold a constant after their first load, because the upper
+  bits of a quarter's slot number are the quarter's own. Folding them is
+  an RTL change that has not been made.
 - The macro tree's column wires scale less than the register tree from SS
   to FF, so the advance at FF is 44 to 49 ps, and a macro pin in the lower
   part of its window (70 to 80 ps at SS) costs hold buffers at FF
   (doc/design_review.rst, G2). A repeater on each column wire is not built.
-- A trim ahead of a macro clock pin adds 41 to 43 ps, more than the window
-  allows for a pin 20 to 23 ps early, and is never undone. No pin needed one
-  in `rec-2` (doc/design_review.rst, G3).
-- The comment above the picker's stage clocks in `rtl/peak_picker.sv` names
-  two of the three values that cross sweep cycles; the specification names
-  all three (doc/design_review.rst, G4).
 - The register activity of `activity-1` comes from a two-state simulation
   of one seed of the workload.
 - Two mutants survive (6 and 94), with the argument for each in
