@@ -263,6 +263,21 @@ are estimates.
      - 1.05%, 34.1 ps
      - 1.05%, 34.8 ps
 
+The own checks of ``make signoff`` passed but two. The layout check failed
+the starting utilization alone (50.03%, above), and its clock check
+passed, with the macro pins 0.4 to 6.4 ps off their schedule. ``make
+coupling`` failed by 0.1 ps on one endpoint::
+
+   FAIL coupled setup worst slack -0.0 ps, coupling x2.0
+   u_picker.contender_key[83]_reg/D (SDFHx1_ASAP7_75t_L) 1156.3 1156.4    0.0 (VIOLATED)
+
+``rec-2`` held +4.9 ps there. The same coupling stage on ``eco-swap-2``'s
+database (``coupling-check``), whose wires keep every patch, failed on the
+same endpoint by 0.1 ps, so this miss is not the lost patches: the ECO
+stage's repair with ``scan_en`` free changed the picker's paths, and its
+setup repair against the coupled extraction (5 ps of margin) left this
+endpoint short. It is open, and the next development run needs it closed.
+
 Not made for ``cand-1.5``: the hold buffer count and power groups by
 script, the layout picture, ``tests/layout/broken.sh`` and the integration
 tables. The record run ``cand-1.5-record`` (``signoff run ... --record``

@@ -326,7 +326,7 @@ macros rest on their typical-only model and are estimates.
    * - ``cand-1.5``
      - the same; 301d5de, tree stage on 4de133b, ECO stage on 47b93ee
      - ECO stage, ``make signoff`` and ``cand-1.5-record``
-     - +9.3
+     - +9.3 (coupled -0.1)
      - 0
      - +4.1 at FF
      - 0
@@ -346,8 +346,8 @@ The records are :doc:`first_synthesis` (``synth-r16`` and ``synth-r8``),
 ``gate-func``, ``rec-1``, ``rec-2``, ``rec-2-power``, ``rec-2-record`` and
 ``broken-rec-2``), and :doc:`candidate_1_5` (``floorplan-cells-1``,
 ``trim-69``, ``trim-111``, ``trim-undo``, ``eco-check``, ``eco-swap``,
-``eco-swap-2``, ``lvs-fix``, ``drc-fix``, ``cand-1.5`` and
-``cand-1.5-record``). The final stage's drop estimate (``drop-probe`` and
+``eco-swap-2``, ``lvs-fix``, ``drc-fix``, ``coupling-check``, ``cand-1.5``
+and ``cand-1.5-record``). The final stage's drop estimate (``drop-probe`` and
 ``final-drop``) is in :doc:`drop_estimate`. Timing from ``route-1`` on is on extracted
 parasitics with propagated clocks.
 

@@ -194,6 +194,11 @@ its commit message.
   in a `--record` run of its own, and then one uninterrupted `make signoff
   SIGNOFF_FLAGS=--release` from a clean checkout of the commit that holds
   that record. `runs/signoff.csv` holds the record of `rec-2` until then.
+- In `cand-1.5`, and in the same ECO stage with every wire patch kept
+  (`coupling-check`), `make coupling` misses by 0.1 ps on one endpoint,
+  `u_picker.contender_key[83]_reg/D`, where `rec-2` held +4.9 ps. The ECO
+  stage's setup repair against the coupled extraction leaves it short; it
+  is not fixed.
 - The own layout check reads a starting utilization of 50.03% against at
   most 50% (release 1.4: 49.96%). The floorplan stage adds the same
   42.7 um2 to the synthesized netlist as in release 1.4 (38.1 um2 of macro
