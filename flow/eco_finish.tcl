@@ -128,6 +128,57 @@ foreach round {1 2} {
 }
 puts "slew: $swapped drivers swapped, [llength [slew_violators]] pins over the limit"
 
+# setup with the top's buses, on the final wires
+# The repair rounds time setup on the wires of the round before, and the
+# second round's reroute can take a few ps from a path: cand-1.5 ended at
+# -0.1 ps in make coupling on a picker endpoint that the ECO had left at
+# +5. Every cell on a path below the floor takes the next faster flavor,
+# which moves no wire, for at most three rounds.
+read_spef -corner SS $work/with_buses_opposite.spef
+set setup_floor 2.0
+
+proc slow_path_cells {floor} {
+  sta::redirect_string_begin
+  report_checks -path_delay max -corner SS -slack_max $floor -group_path_count 100 \
+    -endpoint_path_count 1 -format full
+  set report [sta::redirect_string_end]
+  set cells {}
+  foreach line [split $report "\n"] {
+    if {[regexp {\s(\S+)/\S+ \((\S+_ASAP7_75t_(?:R|L))\)} $line -> name master]} {
+      lappend cells $name
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+set swapped 0
+foreach round {1 2 3} {
+  set worst [worst_slack -max -corner SS]
+  puts "setup: round $round, coupled worst slack [format %.1f $worst] ps"
+  if {$worst >= $setup_floor} {
+    break
+  }
+  foreach name [slow_path_cells $setup_floor] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "setup: cell $name of a slow path not found"
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base flavor]} {
+      continue
+    }
+    set new [[ord::get_db] findMaster $base[dict get $faster $flavor]]
+    puts "setup: $name $master to [$new getName]"
+    $inst swapMaster $new
+    incr swapped
+  }
+}
+puts "setup: $swapped cells swapped, coupled worst slack [format %.1f [worst_slack -max -corner SS]] ps,\
+  hold worst slack [format %.1f [worst_slack -min -corner FF]] ps"
+
 # fill, database and reports of the patched block
 write_stage_outputs 6_1_eco
 report_stage 6_1_eco

@@ -28,6 +28,7 @@ module control_registers (
   output logic [9:0]  coef_write_value,
   input  logic [39:0] group_lag,
   input  logic [3:0]  group_placed,
+  input  logic [3:0]  removal_pending,
   input  logic [79:0] coefficients,
 
   output logic        profile_request,
@@ -162,7 +163,8 @@ module control_registers (
       group_write <= 1'b0;
       coef_write <= 1'b0;
     end else begin
-      group_write <= write_access && group_space && address[1:0] == 2'd0 && (!placed || lag_legal);
+      group_write <= write_access && group_space && address[1:0] == 2'd0
+                     && (!placed || (lag_legal && !removal_pending[address[3:2]]));
       coef_write <= write_access && group_space && (address[1:0] == 2'd1 || address[1:0] == 2'd2);
     end
   end

@@ -1,6 +1,7 @@
 module peak_picker (
   input  logic         clock,
   input  logic         reset,
+  input  logic         core_reset,
   input  logic         scan_enable,
   input  logic         watch_valid,
   input  logic [4:0]   watch_cycle,
@@ -20,6 +21,7 @@ module peak_picker (
   output logic [9:0]   place_lag,
   output logic         offered,
   output logic         removal_queued,
+  output logic [3:0]   removal_pending,
   output logic         pick_done
 );
 
@@ -399,18 +401,23 @@ module peak_picker (
       tap_data <= {dwell_length, peak_value, tap_lag, free_group};
   end
 
-  // tap_valid drops in the first cycle of a reset. A removal is never
-  // placed, and the update flag is formed from registers alone, so tap_ready
-  // still passes one gate to place_valid.
+  // tap_valid drops as soon as the core reset asserts, a cycle before the
+  // datapath reset, so no update is taken at an edge in reset. A removal is
+  // never placed, and the update flag is formed from registers alone, so
+  // tap_ready still passes one gate to place_valid.
   logic update_offered;
 
-  assign tap_valid = offer_valid & !reset;
-  assign update_offered = offer_valid & !offer_removal & !reset;
+  assign tap_valid = offer_valid & !reset & !core_reset;
+  assign update_offered = offer_valid & !offer_removal & !reset & !core_reset;
   assign accepted = tap_valid & tap_ready;
   assign place_valid = update_offered & tap_ready;
   assign place_group = tap_data[1:0];
   assign place_lag = tap_data[11:2];
   assign offered = tap_valid;
   assign removal_queued = queued != 4'd0;
+
+  // A group whose removal is requested, queued or at the port cannot be
+  // placed by a GROUP write, because the equalizer would drop it afterwards.
+  assign removal_pending = queued | removal_request | (at_port & {4{offer_removal}});
 
 endmodule

@@ -85,6 +85,7 @@ module reflection_profiler #(
   logic          sweeping;
   logic          offered;
   logic          removal_queued;
+  logic [3:0]    removal_pending;
 
   // lanes
   logic [3:0]   lanes_running;
@@ -317,6 +318,7 @@ module reflection_profiler #(
   peak_picker u_picker (
     .clock             (core_clk),
     .reset             (datapath_reset),
+    .core_reset        (core_reset),
     .scan_enable       (scan_en),
     .watch_valid       (watch_valid),
     .watch_cycle       (watch_cycle),
@@ -336,6 +338,7 @@ module reflection_profiler #(
     .place_lag         (place_lag),
     .offered           (offered),
     .removal_queued    (removal_queued),
+    .removal_pending   (removal_pending),
     .pick_done         (pick_done)
   );
 
@@ -392,6 +395,7 @@ module reflection_profiler #(
     .coef_write_value  (coef_write_value),
     .group_lag         (group_lag),
     .group_placed      (group_placed),
+    .removal_pending   (removal_pending),
     .coefficients      (coefficients),
     .profile_request   (profile_request),
     .profile_index     (profile_index),
