@@ -787,8 +787,8 @@ Clock trees
      - target
    * - ``core_clk``
      - about 7,000 flops and the 16 macro clock pins
-     - skew 80 ps, each sink held to its scheduled arrival, and insertion at
-       most 350 ps
+     - skew 80 ps over every sink, each macro pin held to its scheduled
+       arrival, and insertion at most 350 ps
    * - ``lane_clkN``
      - the lane's 57 pin registers, and its FIFO write side on a branch of its
        own
@@ -806,12 +806,20 @@ clock wire is 51.4 ohm/um, while M5 has 19.3 and M6 11.9 ohm/um, and the
 
 The macros' clock pins are clocked by a short tree of their own, trimmed to
 the schedule as `Macro clock schedule`_ gives. All clock figures are taken
-at SS. The skew of ``core_clk`` is held to 80 ps twice: over the flops alone,
-and over every flop and macro clock pin with a macro pin counted at its
-arrival plus A. Each macro pin is held to its own schedule, within 20 ps of
-t - A from the registers it serves, and its offset from the mean flop
-arrival is reported beside the skew. Insertion is the latest arrival of any
-sink, as it is.
+at SS. The skew of ``core_clk`` is taken over every flop and macro clock pin
+at its own arrival, and over the flops alone, each against 80 ps. Each macro
+pin is held to its own schedule, within 20 ps of t - A from the registers it
+serves, and its offset from the mean flop arrival is reported beside the
+skew, with the spread that the sinks would have if every macro pin arrived A
+later. Insertion is the latest arrival of any sink.
+
+The schedule and the skew target cannot both be met. A macro pin that
+arrives A = 90 ps ahead of flops whose own spread is 55 to 65 ps puts the
+skew over every sink at about 140 ps, so the block misses the 80 ps target
+over every sink by design. The schedule is kept because clock arrival
+rather than hold buffers then covers the macros' 50 ps hold time, which
+took 1,921 hold buffers in release 1.4 against 2 with the schedule (run
+``rec-2``). The flops alone meet the target.
 The four lane trees are short and sit beside their pins, clear of the
 core tree.
 

@@ -221,10 +221,9 @@ foreach lane {0 1 2 3} {
 # The macro pins are scheduled macro_clock_advance ahead of the mean arrival
 # of the registers that drive and capture them (specification, Macro clock
 # schedule). Each macro pin must lie within macro_clock_window of that
-# arrival; the skew is taken over the flops' arrivals and the macro pins'
-# arrivals plus the advance, and the flops alone are held to the same limit.
-# Insertion is the latest arrival of any sink as it is. All at the slow
-# corner.
+# arrival. The skew limit holds over every sink at its own arrival, and the
+# flops alone are held to it as well. Insertion is the latest arrival of any
+# sink. All at the slow corner.
 set skew_limit 80
 set core_insertion_limit 350
 if {![llength [get_clocks -quiet core_clk]]} {
@@ -318,12 +317,19 @@ if {[llength $scheduled] != [llength $macro_pins]} {
   finish
 }
 
-# skew twice, over the flops alone and over every sink with the macro pins
-# at their arrival plus the advance; insertion over every sink as it is
+# skew over every sink and over the flops alone, and for information with
+# the macro pins moved by their advance
+set arrivals {}
+foreach pin $macro_pins {
+  lappend arrivals [arrival $pin]
+}
+set earliest [tcl::mathfunc::min $flop_earliest {*}$arrivals]
+set latest [tcl::mathfunc::max $flop_latest {*}$arrivals]
+result core_clk_skew_ps [expr {$latest - $earliest}] $skew_limit
+result core_clk_flop_skew_ps $flop_spread $skew_limit
 set earliest [tcl::mathfunc::min $flop_earliest {*}$scheduled]
 set latest [tcl::mathfunc::max $flop_latest {*}$scheduled]
-result core_clk_flop_skew_ps $flop_spread $skew_limit
-result core_clk_skew_ps [expr {$latest - $earliest}] $skew_limit
+puts [format "INFO core_clk_scheduled_skew_ps %.1f (macro pins plus %.0f ps)" [expr {$latest - $earliest}] $macro_clock_advance]
 result core_clk_insertion_ps [expr {max($flop_latest, $macro_latest)}] $core_insertion_limit
 puts [format "INFO core_clk_macro_offset_ps %.1f to %.1f ahead of the mean flop at %.1f" \
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $flop_mean]

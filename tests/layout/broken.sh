@@ -144,7 +144,7 @@ expect "delayed lane capture register" "$work/lane_clock.log" "$work/clean_clock
   lane_clk0_capture_spread_ps
 damage core_clock "$db"
 status=$(run clock_check "$work/core_clock.log" "$work/core_clock.odb" "$spef" "$estimate")
-expect "delayed macro clock pin" "$work/core_clock.log" "$work/clean_clocks.log" "$status" core_clk_skew_ps
+expect "delayed macro clock pin" "$work/core_clock.log" "$work/clean_clocks.log" "$status" "[^ ]*_schedule_miss_ps"
 
 status=$(run clock_check "$work/spef_missing.log" "$db" "$work/missing.spef" 0)
 expect "missing SPEF" "$work/spef_missing.log" "$work/clean_clocks.log" "$status" parasitics
