@@ -158,8 +158,19 @@ Tap-update port
 ``tap_data`` is stable and ``tap_valid`` stays high until the update is
 accepted. The only exception is a reset of the core (``rst_n`` or a soft
 reset), which withdraws the offer. ``tap_ready`` may be high at any time.
-``tap_valid`` is low while the core is in reset. ``tap_data`` is 0 from a core reset until the first
-offer, and afterwards holds the last offer while ``tap_valid`` is low.
+``tap_valid`` is low while the core is in reset. It falls as soon as ``rst_n``
+falls, through the asynchronous set of the core reset synchronizer and one
+gate, so no update is taken at a core edge after the fall. That path carries
+no timing constraint. After a soft reset acts, ``tap_valid`` is low from the
+next core cycle on. ``tap_data`` is 0 from the second core edge after ``rst_n``
+falls, and from the second core cycle after a soft reset acts, until the
+first offer. Before then, while ``tap_valid`` is low, it may show the last
+offer or the pick of a last sweep that is never offered. Afterwards it
+holds the last offer while ``tap_valid`` is low.
+
+The equalizer is told only of groups that it accepts from this port and of
+their removals. A ``GROUP`` write that places a group sends nothing, so a
+host that places a group by a write gives the equalizer its taps itself.
 
 .. list-table::
    :header-rows: 1
@@ -186,8 +197,8 @@ Queued removals are offered one at a time, lowest group first, from the second
 core cycle after a soft reset ends or the third after ``rst_n`` ends in the
 core, and always before the next group update.
 A removal changes nothing in the profiler. Its group was cleared when the
-removal was queued, unless a later ``GROUP`` write placed it again (see
-Where requests meet).
+removal was queued, and a ``GROUP`` write cannot place it again until the
+equalizer has taken the removal.
 
 Register ring
 -------------
@@ -236,7 +247,8 @@ at this node instead of being taken apart.
    * - 2
      - collect the data of the last read request
    * - 3
-     - no operation, passed unchanged
+     - no operation: passed unchanged by every node, whatever its hop count,
+       and taken by none
 
 A packet whose ``done`` bit is 1 is passed unchanged. A node that receives a
 packet with ``done`` 0 and a hop count other than 0 passes it with the hop
@@ -291,7 +303,8 @@ later collect until the next read request is accepted. Register reads are
 served in the cycle after the request reaches the core. Profile reads are
 served at the next sweep boundary, as described under Profile read-out.
 
-A node holds one write or read request at a time. The core toggles the
+A node holds one write or read request at a time. The core acts on a write
+or read request in the cycle in which it toggles the acknowledge. It toggles the
 acknowledge, and for a register read also the done flag, at most 4
 ``core_clk`` cycles after the request toggles, which is within one
 ``ring_clk`` cycle. Both cross back through a two-flop synchronizer and an
@@ -306,12 +319,22 @@ nibbles before its header, idle or of packets for other nodes:
    * - nibbles between
      - write or read request, any address
      - collect after a register read
+     - collect after a profile read while no sweep runs
    * - 0 to 2
      - status 2, nothing is done
      - status 3, data and tag unchanged
-   * - 3 or more
+     - status 3, data and tag unchanged
+   * - 3
      - handled normally
      - status 1 with the data and tag
+     - status 3, data and tag unchanged
+   * - 4 or more
+     - handled normally
+     - status 1 with the data and tag
+     - status 1 with the data and tag
+
+A collect after a write is handled normally at any spacing, and a packet
+whose check does not match gets status 5 at any spacing.
 
 The spacing rests on the ``ring_clk`` period being longer than 4
 ``core_clk`` periods plus the synchronizer's setup, as at the specified
@@ -387,9 +410,11 @@ no effect. The tag of a register read is 0.
 ``CONTROL.enable`` lets sweeps start. ``hold`` stops swaps of the
 accumulator sets, so that a whole profile can be read from one dwell.
 ``step`` is the LMS step in coefficient units, and 0 stops adaptation.
-``dwell`` is n in a dwell length of 2^n sweeps. A new value applies from
-the next sweep that starts 2 or more core cycles after the write is acted on.
-A sweep that starts 1 core cycle after it may still use the old value.
+``dwell`` is n in a dwell length of 2^n sweeps. A new ``step`` applies to LMS
+updates from the next core cycle. A new ``enable``, ``hold`` or ``dwell``
+applies from the next sweep that starts 2 or more core cycles after the write
+is acted on, and a sweep that starts 1 core cycle after it may still use the
+old value.
 
 ``STATUS`` fields: [3:0] lanes running as seen by the core, [4] ``started``
 (the core has assembled an aligned start word since the last ``rst_n`` or
@@ -398,8 +423,12 @@ sticky until the next ``rst_n``, soft reset or resync), [11:8] groups placed,
 [12] ``offered`` (``tap_valid``), [13] ``sweeping``.
 
 A write of ``GROUP[g]`` with ``placed`` 1 places group g at the written lag
-with both coefficients zero. A lag outside 8 to 518 makes the whole write
-ignored. A write with ``placed`` 0 clears the group and its coefficients. A
+with both coefficients zero. A write with ``placed`` 1 and a lag outside 8 to
+518 is ignored. So is one from the write or reset that queues a removal of
+group g until the equalizer has taken that removal, because the equalizer
+drops the group when it takes it.
+A write with ``placed`` 0 clears the group and its coefficients whatever its
+lag, and ``GROUP[g]`` then reads 0. A
 write of ``COEF0[g]`` or ``COEF1[g]`` sets the coefficient, whether or not the
 group is placed, and takes precedence over an LMS update in the same cycle.
 A ``COEF`` write in the cycle in which an update of its group is accepted
@@ -448,7 +477,9 @@ by ``tap_ready`` neither saturates nor moves its peak. With ``dwell`` at most
 magnitude (each sweep adds at most 16 x 128 x 3 = 6,144), so the 32-bit
 saturation is never reached within a dwell.
 
-A dwell is 2^``dwell`` sweeps long. A sweep becomes the last of its dwell only
+A dwell is 2^``dwell`` sweeps long. A dwell that is open when ``dwell``
+changes ends with between the old and the new 2^``dwell`` sweeps. A sweep
+becomes the last of its dwell only
 if, at its start, no update or removal is offered or queued, the pick of the
 previous dwell is complete and ``hold`` is 0. Otherwise the dwell grows by one sweep. On the
 last sweep the peak picker finds the lag P with the largest accumulator
@@ -511,9 +542,9 @@ Where requests meet
    * - resync with a removal offered
      - the removal stays at the port until it is accepted
    * - ``GROUP[g]`` write with ``placed`` 1 while a removal of group g is queued or offered
-     - group g is placed at the written lag and the removal is still sent
-       once, so the equalizer drops the taps of a group that the profiler
-       keeps placed
+     - the write is ignored and the removal is sent once, so group g is placed
+       in neither the profiler nor the equalizer, and its echo can be picked
+       again
    * - ``COEF`` write of group g while an update of group g is offered
      - the coefficient is set, and cleared again when the update is accepted
    * - ``GROUP`` writes that place two groups at overlapping lags
@@ -523,7 +554,7 @@ Where requests meet
    * - ``GROUP[g]`` write with ``placed`` 0 in the cycle in which the pick of a dwell finishes
      - the removal of group g is offered first, and the update, which may be
        for group g, follows its acceptance
-   * - ``GROUP[h]`` write with ``placed`` 1 during the last sweep, or while the pick waits behind a removal
+   * - ``GROUP[h]`` write with ``placed`` 1 during the last sweep, or while the pick waits behind a removal of another group
      - group h is placed at once. If the peak lies within L_h-1 to L_h+2 the
        update is dropped, otherwise it is offered as usual
    * - ``COEF`` write of group g in the cycle an update of group g is accepted
