@@ -160,8 +160,9 @@ accepted. The only exception is a reset of the core (``rst_n`` or a soft
 reset), which withdraws the offer. ``tap_ready`` may be high at any time.
 ``tap_valid`` is low while the core is in reset. It falls as soon as ``rst_n``
 falls, through the asynchronous set of the core reset synchronizer and one
-gate, so no update is taken at a core edge after the fall. That path carries
-no timing constraint. After a soft reset acts, ``tap_valid`` is low from the
+gate, so no update is taken at a core edge after the fall. Static timing
+does not trace that path, so the fall reaches the pin an untimed delay
+after ``rst_n``. After a soft reset acts, ``tap_valid`` is low from the
 next core cycle on. ``tap_data`` is 0 from the second core edge after ``rst_n``
 falls, and from the second core cycle after a soft reset acts, until the
 first offer. Before then, while ``tap_valid`` is low, it may show the last
