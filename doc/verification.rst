@@ -12,7 +12,7 @@ and branch coverage and against drawn mutants.
 Reflective channel
 ------------------
 
-Run ``reflections`` (lines 2181 to 2233) puts echoes at lags 8, 180 (split
+Run ``reflections`` (lines 2281 to 2333) puts echoes at lags 8, 180 (split
 with 181), 300 and 519 with the equalizer refusing updates, reads the profile
 around each, and checks the first offer, the peak sizes and that no echo
 leaks to other lags. The equalizer then accepts, and the run requires all
@@ -38,92 +38,92 @@ reset by stopping ``core_clk`` or ``ring_clk`` across ``rst_n``.
      - covered
    * - alone
      - ``rst_n``
-     - resets 2547 to 2583
+     - resets 2659 to 2695
      - yes
    * - alone
      - soft reset
-     - resets 2522 to 2545, exact 1372 to 1381
+     - resets 2634 to 2657, exact 1414 to 1423
      - yes
    * - alone
      - resync
-     - resets 2500 to 2509, lanes 3672 to 3707
+     - resets 2612 to 2621, lanes 3830 to 3865
      - yes
    * - alone
      - lane
-     - lanes 3631 to 3652 and 3685 to 3699
+     - lanes 3789 to 3810 and 3843 to 3857
      - yes
    * - alone
      - core, ring
-     - resets 2763 to 2817, 2714 to 2761
+     - resets 2875 to 2929, 2826 to 2873
      - yes
    * - in mid-traffic
      - ``rst_n``, soft reset, resync, lane
-     - resets 2547, 2522, 2500, reset_min 2860 to 2894, lanes 3685
+     - resets 2659, 2634, 2612, reset_min 3018 to 3052, lanes 3843
      - yes
    * - in mid-traffic
      - core, ring
-     - resets 2773 to 2781, 2727 to 2743
+     - resets 2885 to 2893, 2839 to 2855
      - yes
    * - access in the first cycle after the reset
      - ``rst_n``
-     - resets 2551 to 2576
+     - resets 2663 to 2688
      - yes
    * - access in the first cycle after the reset
      - soft reset
-     - resets 2522 to 2545, reset_sweep 2994 to 3078 (``tap_ready``) and
-       3183 to 3236 (ring request)
+     - resets 2634 to 2657, reset_sweep 3152 to 3236 (``tap_ready``) and
+       3341 to 3394 (ring request)
      - yes, see below
    * - access in the first cycle after the reset
      - resync, lane
-     - lanes 3709 to 3718 and 3729 to 3741, reset_random 3330 to 3361
+     - lanes 3867 to 3876 and 3887 to 3899, reset_random 3488 to 3519
      - yes
    * - access in the first cycle after the reset
      - core, ring
-     - resets 2797 to 2811, 2745 to 2755, reset_random 3412 to 3426 and
-       3460 to 3467
+     - resets 2909 to 2923, 2857 to 2867, reset_random 3570 to 3584 and
+       3618 to 3625
      - yes
    * - minimum length, alone
      - every reset
-     - resets 2553, 2722 and 2772, reset_min 2886, lanes 3631
+     - resets 2665, 2843 and 2891, reset_min 3040, lanes 3789
      - yes
    * - minimum length, together
      - soft reset with resync, ``rst_n`` during a soft reset or behind a
        resync, ``rst_n`` with late lanes
-     - resets 2585 to 2619
+     - resets 2697 to 2731
      - yes
    * - from a random start state
      - ``rst_n``
-     - reset_min 2860 to 2894
+     - reset_min 3018 to 3052
      - yes
    * - from a random start state
      - soft reset, resync, lane, core, ring
-     - reset_random 3239 to 3477 and 3578 to 3614
+     - reset_random 3397 to 3635 and 3736 to 3772
      - yes
    * - in each cycle of a transfer between clocks
      - ``rst_n`` against a lane word
-     - reset_min 2898 to 2910 (eight lane phases)
+     - reset_min 3056 to 3068 (eight lane phases)
      - yes
    * - in each cycle of a transfer between clocks
      - ``rst_n`` against a passing ring packet
-     - ring, from 4070 (every nibble offset 0 to 37)
+     - ring, from 4228 (every nibble offset 0 to 37)
      - yes
    * - in each cycle of a transfer between clocks
      - ``rst_n`` against a ring request handshake
-     - reset_min 2870 to 2894, reset_sweep 3568 to 3573
+     - reset_min 3028 to 3052, reset_sweep 3726 to 3731
      - yes: every ring cycle of the request, and every core cycle of the
        hand-over in ``tests/resets/run.sh``
    * - in each cycle of a transfer between clocks
      - soft reset, resync, core against a lane word
-     - reset_sweep 3519 to 3547
+     - reset_sweep 3677 to 3705
      - yes: every core cycle in ``tests/resets/run.sh``
    * - in each cycle of a transfer between clocks
      - core, ring against a ring request
-     - reset_sweep 3560 to 3573
+     - reset_sweep 3718 to 3731
      - yes: every ring cycle, and for the ring every core cycle of the
        hand-over, in ``tests/resets/run.sh``
    * - in each cycle of a transfer between clocks
      - soft reset, resync against a ring request
-     - reset_sweep 3549 to 3558
+     - reset_sweep 3707 to 3716
      - partly: only the header of a request behind the ``COMMAND`` write
 
 The bench runs ``reset_random`` and ``reset_sweep`` take a seed-dependent
@@ -133,6 +133,13 @@ sample of the swept offsets and every fourth or sixth offset.
 from random flops. ``tests/resets/broken.sh`` (``make resets-fails``) runs
 each new check once with its expected outcome inverted, and the checks of
 `Requests that meet`_ that pass on the released RTL as well.
+
+The port monitor checks ``tap_valid`` in every ``rst_n`` reset. It must be
+0 at every falling core edge from the fall of ``rst_n`` until 2 core cycles
+after its rise (line 877), and at every rising core edge while ``rst_n`` is
+low (line 959), where the equalizer model would otherwise take an update. A
+core edge in the same time step as the fall of ``rst_n`` is not judged,
+because the simulator may order the two events either way.
 
 The swept windows follow from the latencies of :doc:`specification`. A lane
 word is sampled at its pins and popped at most 5 core cycles after its FIFO
@@ -166,7 +173,7 @@ never places group 1 afterwards. A core that is out of reset while the ring
 alone enters reset with a request pending is not reached, because no port
 resets the ring alone.
 
-No stale lane entry survives a core reset alone (reset_random 3391 to 3439).
+No stale lane entry survives a core reset alone (reset_random 3549 to 3597).
 While ``core_clk`` is stopped the lanes take a start gap, a start word and
 two more words, and then continuous words without a gap. The stale start word
 is the only one, so ``STATUS.started`` stays 0 after the release exactly when
@@ -236,8 +243,30 @@ where it gives none, from the outcome listed here. Tasks are in
    * - ``GROUP[0]`` write with ``placed`` 1 while the removal of group 0 is
        offered
      - cases, ``place_while_removal_offered``
-     - the removal is sent once, and group 0 stays placed at the written lag
-       with its coefficients
+     - the write is ignored and the removal is sent once, so ``GROUP[0]``
+       reads 0 and the equalizer model holds no group 0, and the ``COEF0[0]``
+       write behind it sets the coefficient
+   * - ``GROUP[1]`` write with ``placed`` 1 while the removal of group 1 is
+       queued behind that of group 0
+     - cases, ``place_while_removal_queued``
+     - the write is ignored, each removal is sent once, and ``GROUP[0]`` and
+       ``GROUP[1]`` agree with the equalizer model, which holds neither
+   * - ``GROUP`` writes while the removals after ``rst_n`` wait, with
+       ``placed`` 1 then 0 for group 0 (offered) and group 2 (queued), and
+       ``placed`` 1 with both coefficients for group 3 (queued)
+     - backpressure, ``test_removals``
+     - the four removals are sent once each and in group order, ``GROUP[3]``
+       reads 0 while ``COEF0[3]`` and ``COEF1[3]`` read 50 and -50, and a
+       later write with ``placed`` 0 to ``GROUP[3]`` sends no removal within
+       200 core cycles
+   * - removal held at the port while the first dwell of case 3 ends
+     - exact, ``check_extended_dwell``
+     - no offer and no swap while the dwell grows past 64 sweeps, then the
+       removal alone and an update of group 1 at a dwell above 64 sweeps
+       whose peak and profile are those of 4 sweeps of case 3. The removal
+       comes from placing and clearing group 1, which case 3 leaves free,
+       after the soft reset's removals have been taken, because a placing
+       write is ignored while they wait
    * - resync with a removal offered
      - resets, ``resync_history``
      - the removal stays at the port until it is taken
@@ -247,6 +276,20 @@ where it gives none, from the outcome listed here. Tasks are in
      - an update taken up to the reset's own cycle is removed again by the
        queued removals, so the equalizer ends with no group and ``GROUP[0]``
        reads 0
+   * - ``rst_n`` falling 20, 100, 250, 420 or 700 ps before the rising core
+       edge at which the equalizer raises ``tap_ready`` against a waiting
+       update (at 700 ps the falling core edge lies between them)
+     - reset_min, ``reset_at_acceptance``
+     - ``tap_valid`` is 0 at that edge and no update is taken while
+       ``rst_n`` is low, so the equalizer model holds no group and the
+       update's ``GROUP`` register reads 0 after the reset
+
+The testbench's own view of the groups follows the same rule. A ``GROUP``
+write with ``placed`` 1 leaves a group free while a removal of that group is
+queued or at the port, counted from the reset or clearing write that queued
+it to its acceptance at the port. The view is updated when the write is sent,
+so a removal taken while the write is still on the ring would be modelled
+wrongly. None of the twelve bench runs sends a write in that window.
 
 The picker cases aim a register write at a core cycle from the ports alone.
 A write acts a fixed number of core cycles after the first core edge behind
@@ -273,6 +316,29 @@ rather than checked. The peak rule against a placed group (P outside L_g-1
 to L_g+2) is checked as taps that do not overlap, because the bench reads no
 profile in these cases. The dwell latency after a ``CONTROL`` write is not
 checked.
+
+Dwell after held removals
+-------------------------
+
+The last section of ``test_removals`` (run ``backpressure``) holds the
+removals that follow a soft reset in traffic. It checks that the first dwell
+grows until all four removals are taken, that it adds only the sweeps of
+its set length (through the peak size), and that the update which follows
+is at an echo. The section ran at ``dwell`` 2, and after the run's earlier steps
+changed it failed at seed 1 with ``update 0005ffffffc966c0 after held
+removals is at no echo``. The offer was the correct peak of that profile.
+With every coefficient at zero and slicer errors that saturate at 6 bits, 4
+sweeps leave noise about as large as the echo peaks, and a sampled model of
+the channel put the peak at no echo in 18% of such dwells.
+
+The section now writes ``dwell`` 4 before its soft resets, so the dwell adds
+16 sweeps. The dwell is held open for about 95 sweeps in either case, and
+only the ``CONTROL`` write adds simulated time (0.2 us per run). The model
+draws the section's echoes (lags 90, 210, 330 and 450 with amplitudes 6, -6,
+5 and -5), noise from -1 to 1 and the 6-bit saturation, and judges the pick
+and the peak size as the testbench does. It fails 3 of 200,000 dwells of 16
+sweeps (0.002%). Check 31 of ``tests/resets/broken.sh`` inverts the echo
+check.
 
 Surviving mutants
 -----------------

@@ -355,15 +355,22 @@ module reflection_profiler_tb;
 
   // reset bookkeeping
   bit     monitors_on = 1'b0;
-  longint core_edge_at_fall = 0;
   longint core_edge_at_rise = 0;
   longint ring_edge_at_fall = 0;
   longint ring_edge_at_rise = 0;
+  real    reset_fall_time = -1.0;
 
+  // the core reset asserts as soon as rst_n falls
   function automatic bit core_reset_window();
     if (!rst_n)
-      return core_cycles - core_edge_at_fall >= 3;
+      return 1'b1;
     return core_cycles - core_edge_at_rise <= 2;
+  endfunction
+
+  // A core edge in the time step in which rst_n falls is not judged, because
+  // the order of the two events is not defined there.
+  function automatic bit reset_judged();
+    return rst_n || $realtime > reset_fall_time;
   endfunction
 
   // the node drives idle after its ring reset until ring_in has been idle for
@@ -700,7 +707,8 @@ module reflection_profiler_tb;
     group = int'(address[3:2]);
     lag = int'(value[9:0]);
     if (value[16]) begin
-      if (lag >= FIRST_LAG && lag <= LAST_LAG - 1) begin
+      // ignored while a removal of the group is queued or at the port
+      if (lag >= FIRST_LAG && lag <= LAST_LAG - 1 && !removal_expected[group] && !soft_reset_pending) begin
         placed_groups[group] = 1'b1;
         placed_lags[group] = lag;
       end
@@ -848,6 +856,16 @@ module reflection_profiler_tb;
   logic [63:0] removal_payloads [$];
   longint      accept_cycles [$];
 
+  // tap_ready raised for one edge outside the equalizer's policy, and the
+  // port as the equalizer sees it at that edge
+  bit          ready_forced = 1'b0;
+  bit          reset_probe = 1'b0;
+  longint      reset_edge = -1;
+  logic        valid_at_reset_edge = 1'b0;
+  logic        ready_at_reset_edge = 1'b0;
+  real         reset_lead = 0.0;
+  int          reset_takes = 0;
+
   always @(negedge core_clk) begin
     bit ready_next;
     bit accepted;
@@ -856,7 +874,8 @@ module reflection_profiler_tb;
     bit removal;
     int group;
     valid = monitors_on && rst_n && !core_reset_window() && tap_valid === 1'b1;
-    if (monitors_on && core_reset_window() && tap_valid !== 1'b0)
+    if (monitors_on && core_reset_window() && reset_judged()
+        && ((tap_valid !== 1'b0) ^ (broken(26) && reset_probe)))
       fail("tap_valid is high while the core is in reset");
     if (monitors_on && rst_n && tap_pending && soft_reset_pending && tap_valid !== 1'b1)
       soft_reset_landed();
@@ -890,7 +909,7 @@ module reflection_profiler_tb;
         default: ready_next = 1'b0;
       endcase
     end
-    tap_ready <= ready_next;
+    tap_ready <= ready_next || ready_forced;
     accepted = valid && ready_next;
     if (new_offer) begin
       if (removal) begin
@@ -935,6 +954,29 @@ module reflection_profiler_tb;
     tap_last = tap_data;
   end
 
+  // the equalizer samples the port at the rising edge, where rst_n must
+  // already have pulled tap_valid low
+  always @(posedge core_clk) begin
+    if (monitors_on && !rst_n && reset_judged()) begin
+      if (tap_valid === 1'b1 && tap_ready === 1'b1) begin
+        reset_takes++;
+        tap_events.push_back(tap_data);
+        equalizer_groups[payload_group(tap_data)] = !payload_is_removal(tap_data);
+        equalizer_lags[payload_group(tap_data)] = payload_lag(tap_data);
+      end
+      if ((tap_valid !== 1'b0) ^ (broken(27) && reset_probe))
+        fail($sformatf("tap_valid is %b at a rising core edge %0.3f ns after rst_n fell", tap_valid,
+                       $realtime - reset_fall_time));
+    end
+    if (core_cycles == reset_edge) begin
+      valid_at_reset_edge = tap_valid;
+      ready_at_reset_edge = tap_ready;
+      reset_lead = rst_n ? -1.0 : $realtime - reset_fall_time;
+      ready_forced = 1'b0;
+      reset_probe = 1'b0;
+    end
+  end
+
   task automatic wait_removals(int cycles, string what);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       if (removal_expected == 4'h0)
@@ -967,7 +1009,7 @@ module reflection_profiler_tb;
   // keep_ring leaves the nibbles queued for ring_in running across the reset
   task automatic apply_reset(real length, bit keep_ring = 1'b0);
     rst_n = 1'b0;
-    core_edge_at_fall = core_cycles;
+    reset_fall_time = $realtime;
     ring_edge_at_fall = ring_edges;
     ring_open = 1'b0;
     ring_idle_run = 0;
@@ -1489,15 +1531,30 @@ module reflection_profiler_tb;
     int          first;
     int          events;
     int          lag;
+    int          free_group;
     string       what;
     what = by_removal ? "dwell held by a removal" : "dwell held by hold";
     stop_traffic();
-    if (by_removal)
-      removal_ready = REMOVAL_HELD;
     soft_reset();
     load_case(3);
     if (!by_removal)
       write_control(2, 0, 1'b1);
+
+    // The held removal comes from placing and clearing a group that case 3
+    // leaves free, after the soft reset's removals are taken, because GROUP
+    // writes that place a group are ignored while those removals wait.
+    free_group = 0;
+    if (by_removal) begin
+      while (setup_entry(3, 2 + free_group)[16])
+        free_group++;
+      removal_ready = REMOVAL_HELD;
+      place_group(free_group, 200);
+      remove_group(free_group);
+      wait_core(20);
+      if (tap_valid !== 1'b1 || tap_data !== removal_payload(free_group))
+        fail($sformatf("%s: tap_valid %b, tap_data %h after GROUP[%0d] was cleared with removals held", what, tap_valid,
+                       tap_data, free_group));
+    end
     source_case = 1'b1;
     case_number = 3;
     echo_count = 0;
@@ -1519,8 +1576,10 @@ module reflection_profiler_tb;
       write_control(2, 0, 1'b0);
     wait_offers(first + 1, 4000, what);
     payload = offers[first];
-    if (by_removal && tap_events.size() != events + 4)
-      fail($sformatf("%s: %0d removals taken before the offer, expected 4", what, tap_events.size() - events));
+    if (by_removal && ((tap_events.size() != events + 1 || tap_events[events] !== removal_payload(free_group)
+                        || payload_dwell(payload) <= 64) ^ broken(30)))
+      fail($sformatf("%s: %0d tap events before offer %h after %0d sweeps, expected the removal of group %0d alone and a dwell held open",
+                     what, tap_events.size() - events, payload, payload_dwell(payload), free_group));
     if (payload_dwell(payload) <= 64)
       fail($sformatf("%s: offer %h has a dwell of %0d sweeps, expected a dwell held open", what, payload,
                      payload_dwell(payload)));
@@ -2024,8 +2083,8 @@ module reflection_profiler_tb;
   endtask
 
   // GROUP[0] write with placed 1 while the removal of group 0 is offered:
-  // the removal is still sent once, and group 0 stays placed at the written
-  // lag with its coefficients, which the equalizer does not hold
+  // the write is ignored and the removal is sent once, so GROUP[0] reads 0
+  // like the equalizer, while the COEF writes behind it still land
   task automatic place_while_removal_offered();
     logic [31:0] value;
     int          events;
@@ -2048,10 +2107,49 @@ module reflection_profiler_tb;
       if (removals[i] === removal_payload(0))
         sent++;
     read_value(group_address(0), value);
-    if ((sent != 1 || value !== 32'h0001_00c8) ^ broken(22))
-      fail($sformatf("GROUP[0] placed while its removal was offered: %0d removals of group 0, GROUP[0] reads %h", sent,
-                     value));
+    if ((sent != 1 || value !== 32'h0 || equalizer_groups[0]) ^ broken(22))
+      fail($sformatf("GROUP[0] placed while its removal was offered: %0d removals of group 0, GROUP[0] reads %h, equalizer holds group 0: %0d",
+                     sent, value, equalizer_groups[0]));
     expect_register(coefficient_address(0, 0), 32'd33);
+    write_control(PICKER_DWELL, 0);
+  endtask
+
+  // GROUP[1] write with placed 1 while the removal of group 1 is queued
+  // behind that of group 0 at the port
+  task automatic place_while_removal_queued();
+    logic [31:0] value [2];
+    int          events;
+    int          sent [2];
+    aim_on = 1'b0;
+    ready_mode = READY_NEVER;
+    removal_ready = REMOVAL_PROMPT;
+    write_control(PICKER_DWELL, 0, 1'b0, 1'b0);
+    soft_reset();
+    place_group(0, 100);
+    place_group(1, 200);
+    removal_ready = REMOVAL_HELD;
+    remove_group(0);
+    remove_group(1);
+    wait_core(20);
+    if (tap_valid !== 1'b1 || tap_data !== removal_payload(0))
+      fail($sformatf("tap_valid %b, tap_data %h after GROUP[0] and GROUP[1] were cleared with removals held", tap_valid,
+                     tap_data));
+    events = removals.size();
+    place_group(1, 400);
+    removal_ready = REMOVAL_PROMPT;
+    wait_removals(400, "removals after GROUP[1] was placed");
+    wait_core(40);
+    sent = '{0, 0};
+    for (int i = events; i < removals.size(); i++)
+      for (int g = 0; g < 2; g++)
+        if (removals[i] === removal_payload(g))
+          sent[g]++;
+    for (int g = 0; g < 2; g++)
+      read_value(group_address(g), value[g]);
+    if ((sent[0] != 1 || sent[1] != 1 || value[1] !== 32'h0 || value[0][16] !== equalizer_groups[0]
+         || value[1][16] !== equalizer_groups[1]) ^ broken(28))
+      fail($sformatf("GROUP[1] placed while its removal was queued: %0d and %0d removals of groups 0 and 1, GROUP[0] and GROUP[1] read %h and %h, equalizer holds groups %b",
+                     sent[0], sent[1], value[0], value[1], equalizer_groups));
     write_control(PICKER_DWELL, 0);
   endtask
 
@@ -2143,8 +2241,10 @@ module reflection_profiler_tb;
       if (peak_met < 3)
         fail($sformatf("only %0d GROUP[2] writes during a wait met the waiting pick's peak", peak_met));
     end
-    if (picker_only inside {"", "removal"})
+    if (picker_only inside {"", "removal"}) begin
       place_while_removal_offered();
+      place_while_removal_queued();
+    end
     if (picker_only inside {"", "soft"})
       for (int offset = -2; offset <= 1; offset++)
         accept_at_soft_reset(offset);
@@ -2350,6 +2450,8 @@ module reflection_profiler_tb;
     int          lags [4] = '{90, 210, 330, 450};
     int          amplitudes [4] = '{6, -6, 5, -5};
     logic [31:0] sweeps;
+    logic [31:0] group;
+    logic [31:0] coefficients [2];
     int          events;
     int          count;
     int          echo;
@@ -2369,9 +2471,10 @@ module reflection_profiler_tb;
     if (tap_valid !== 1'b1 || tap_data !== removal_payload(0))
       fail($sformatf("tap_valid %b and tap_data %h after rst_n, expected the removal of group 0", tap_valid, tap_data));
 
-    // GROUP writes with placed 0 while the removal of the group is offered
-    // (group 0) or queued (group 2): each removal is still sent once, and a
-    // group placed while its removal waits (group 3) stays placed
+    // GROUP writes while the removal of the group is offered (group 0) or
+    // queued (groups 2 and 3): each removal is still sent once, and group 3,
+    // whose placing write was ignored, stays free with the COEF writes behind
+    // it, so clearing it sends nothing
     events = tap_events.size();
     place_group(0, 100);
     remove_group(0);
@@ -2386,11 +2489,16 @@ module reflection_profiler_tb;
     for (int g = 0; g < GROUPS; g++)
       if (tap_events[events + g] !== removal_payload(g))
         fail($sformatf("tap event %h after rst_n, expected the removal of group %0d", tap_events[events + g], g));
-    expect_register(group_address(3), 32'h0001_0000 | 32'd400);
-    expect_register(coefficient_address(3, 0), 32'd50);
-    expect_register(coefficient_address(3, 1), -32'sd50);
+    read_value(group_address(3), group);
+    read_value(coefficient_address(3, 0), coefficients[0]);
+    read_value(coefficient_address(3, 1), coefficients[1]);
+    events = tap_events.size();
     remove_group(3);
-    wait_removals(200, "GROUP write of group 3");
+    wait_core(200);
+    if ((group !== 32'h0 || coefficients[0] !== 32'd50 || coefficients[1] !== -32'sd50 || tap_events.size() != events)
+        ^ broken(29))
+      fail($sformatf("GROUP[3] placed while its removal was queued: GROUP[3] reads %h, COEF0[3] and COEF1[3] read %h and %h, %0d tap events after GROUP[3] was cleared",
+                     group, coefficients[0], coefficients[1], tap_events.size() - events));
 
     // groups placed by updates, then a soft reset: the four removals come
     // before the next group update
@@ -2426,7 +2534,11 @@ module reflection_profiler_tb;
         expect_register(group_address(g), 32'h0001_0000 | 32'(placed_lags[g]));
 
     // removals held in traffic, and a soft reset while one is offered: the
-    // first dwell grows until all four are taken, and adds only 4 sweeps
+    // first dwell grows until all four are taken, and adds only 2^dwell
+    // sweeps. The dwell is 16 sweeps here because 4 sweeps of saturated
+    // errors leave noise as large as the echo peaks, and about a fifth of
+    // such dwells peak at no echo.
+    write_control(4, 0);
     removal_ready = REMOVAL_HELD;
     count = accepts.size();
     soft_reset();
@@ -2453,11 +2565,11 @@ module reflection_profiler_tb;
     if (tap_events.size() != events + 5)
       fail($sformatf("%0d tap events after the held removals, expected 4 removals and one update",
                      tap_events.size() - events));
-    if (payload_dwell(accepts[count]) <= 16)
+    if (payload_dwell(accepts[count]) <= (1 << dwell_setting))
       fail($sformatf("update %h after held removals has a dwell of %0d sweeps", accepts[count],
                      payload_dwell(accepts[count])));
     echo = echo_of_lag(payload_lag(accepts[count]));
-    if (echo < 0)
+    if ((echo < 0) ^ broken(31))
       fail($sformatf("update %h after held removals is at no echo", accepts[count]));
     check_peak_size(payload_value(accepts[count]), echo_amplitude[echo], accumulated_sweeps(accepts[count]),
                     "peak after held removals");
@@ -2842,6 +2954,51 @@ module reflection_profiler_tb;
       fail($sformatf("offer %h after rst_n matches no word of case 0", payload));
   endtask
 
+  // rst_n falls a set time before the rising core edge for which the
+  // equalizer raises tap_ready against a waiting update. A lead of 700 ps
+  // puts the falling core edge between the two.
+  task automatic reset_at_acceptance();
+    int          lead_ps [5] = '{20, 100, 250, 420, 700};
+    logic [31:0] group;
+    logic [63:0] payload;
+    int          takes;
+    ready_mode = READY_NEVER;
+    removal_ready = REMOVAL_PROMPT;
+    foreach (lead_ps[i]) begin
+      write_control(0, 0);
+      wait_offers(offers.size() + 1, 4000, "update before rst_n");
+      payload = offers[offers.size() - 1];
+      takes = reset_takes;
+
+      // tap_ready for the next edge, rst_n low before it
+      @(posedge core_clk);
+      #0.1;
+      reset_edge = core_cycles;
+      ready_forced = 1'b1;
+      #(core_period - 0.1 - real'(lead_ps[i]) / 1000.0);
+      if (tap_valid !== 1'b1 || tap_data !== payload)
+        fail($sformatf("update %h left the port before rst_n fell", payload));
+      reset_probe = 1'b1;
+      offer_may_drop = 1'b1;
+      apply_reset(40.0);
+      settle_after_reset();
+      offer_may_drop = 1'b0;
+      if (ready_at_reset_edge !== 1'b1 || reset_lead < 0.0)
+        fail($sformatf("tap_ready %b at the edge after rst_n fell, %0.3f ns after the fall", ready_at_reset_edge,
+                       reset_lead));
+      wait_removals(400, "rst_n against an acceptance");
+
+      read_value(group_address(payload_group(payload)), group);
+      if ((valid_at_reset_edge !== 1'b0 || reset_takes != takes || equalizer_groups != 4'h0 || group !== 32'h0)
+          ^ broken(25))
+        fail($sformatf("rst_n %0.3f ns before the edge that takes update %h: tap_valid %b at that edge, %0d updates taken in reset, equalizer holds groups %b, GROUP[%0d] %h",
+                       reset_lead, payload, valid_at_reset_edge, reset_takes - takes, equalizer_groups,
+                       payload_group(payload), group));
+      note($sformatf("rst_n %0.3f ns before the edge with tap_ready high: update %h not taken", reset_lead, payload));
+      insert_gap(20);
+    end
+  endtask
+
   task automatic test_reset_min();
     packet_t sent;
     packet_t collect;
@@ -2856,6 +3013,7 @@ module reflection_profiler_tb;
     noise_level = 2;
     echo_count = 0;
     start_traffic(1'b1);
+    reset_at_acceptance();
     for (int cycle = 0; cycle < 24; cycle++) begin
       // random start state
       kind = cycle % 3;

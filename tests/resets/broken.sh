@@ -42,6 +42,13 @@ checks=(
   "22 cases,picker=removal GROUP\[0\] placed while its removal was offered"
   "23 resets resync with the removal of group 1 offered"
   "24 cases,picker=soft soft reset with the update taken in cycle"
+  "25 reset_min rst_n [0-9.]* ns before the edge that takes update"
+  "26 reset_min tap_valid is high while the core is in reset"
+  "27 reset_min tap_valid is 0 at a rising core edge"
+  "28 cases,picker=removal GROUP\[1\] placed while its removal was queued"
+  "29 backpressure GROUP\[3\] placed while its removal was queued"
+  "30 exact dwell held by a removal: [0-9]* tap events before offer"
+  "31 backpressure update [0-9a-f]* after held removals is at no echo"
 )
 
 tests/resets/run.sh --work "$work" --design "$design" --build-only || exit 1

@@ -178,6 +178,14 @@ its commit message.
   is the workload's activity: 663 of the picker's 863 flops hold their
   value in 98% of core cycles, and release 1.4 clocked every one of them
   in every cycle (runs/power_area_recovery.rst).
+- `tap_valid` falls as soon as the core reset asserts. It used to fall one
+  core edge later, with the datapath reset, so an equalizer that raised
+  `tap_ready` in the cycle in which `rst_n` fell took the update and the
+  canceller placed its group at that edge.
+- A `GROUP` write with `placed` 1 is ignored while a removal of its group
+  is requested, queued or offered. Before, the write placed the group and
+  the removal still went out, so the equalizer dropped a group that the
+  profiler kept placed, and its echo was never picked again.
 
 ## Open items
 
@@ -226,11 +234,6 @@ its commit message.
   against a soft reset or resync at its hand-over, and a running core that
   sees the ring alone enter reset), with the reasons in
   doc/verification.rst, Reset tests.
-- A `GROUP[g]` write that places group g again while its removal is queued
-  or offered leaves the removal in place, so the equalizer drops the taps of
-  a group that the profiler reports placed (doc/interface.rst, Where
-  requests meet). The interface states it; the RTL does not prevent it, and
-  the testbench that checks it is held as released.
 - Not tested: the `dwell` latency after a `CONTROL` write, two groups placed
   at overlapping lags, and a register read in the cycle of an update. The
   I5 test checks the offered taps against the placed groups, not the peak
