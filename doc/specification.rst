@@ -91,7 +91,9 @@ forgotten. A reset queues a removal for each of the four groups, and a
 ``GROUP`` write that clears a placed group queues one for that group. The
 picker offers queued removals on the tap-update port, one at a time and
 lowest group first, ahead of any group update, and a dwell cannot end while
-one is queued or offered.
+one is queued or offered. A ``GROUP`` write that places a group is ignored
+while a removal of that group waits, so the equalizer never drops a group
+that the profiler keeps placed.
 
 The picker's three compare stages (keys, quarters and best so far) are
 clocked only in the valid cycles of a last sweep, through a clock gate each,

@@ -332,6 +332,15 @@ macros rest on their typical-only model and are estimates.
      - 0
      - fails ``routing``, ``drc``, ``lvs`` (wire patches lost in the ECO stage's second write)
      - 69,025 cells, 10,385 um2 of cells; 96.46 mW
+   * - ``repair-1``
+     - f9eb9f0 (tap port and removal queue repaired); checks of 72c703a
+     - ``make signoff`` from an empty build folder, and ``repair-1-record``
+     - +9.3 (coupled +5.1)
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0 judged, 0 router violations; SIGNOFF PASS, 28 checks
+     - 69,042 cells, 10,389 um2 of cells; 96.47 mW
 
 The records are :doc:`first_synthesis` (``synth-r16`` and ``synth-r8``),
 :doc:`first_placement` (``place-1`` and ``place-2``), :doc:`clock_trees`
@@ -347,7 +356,9 @@ The records are :doc:`first_synthesis` (``synth-r16`` and ``synth-r8``),
 ``broken-rec-2``), and :doc:`candidate_1_5` (``floorplan-cells-1``,
 ``trim-69``, ``trim-111``, ``trim-undo``, ``eco-check``, ``eco-swap``,
 ``eco-swap-2``, ``lvs-fix``, ``drc-fix``, ``coupling-check``, ``cand-1.5``
-and ``cand-1.5-record``). The final stage's drop estimate (``drop-probe`` and
+and ``cand-1.5-record``), and :doc:`rtl_repairs` (``tb-r0`` to ``tb-r3``,
+``tb-e815``, ``fn-r3``, ``repair-1``, ``repair-1-record`` and
+``broken-repair-1``). The final stage's drop estimate (``drop-probe`` and
 ``final-drop``) is in :doc:`drop_estimate`. Timing from ``route-1`` on is on extracted
 parasitics with propagated clocks.
 

@@ -9,19 +9,22 @@ taps. It is one flat block in ASAP7 at 1062.5 MHz, with eight
 `fakeregfile_64x64` accumulator macros, taken from RTL to sign-off with the
 project's own Yosys and OpenROAD flow driven by make.
 
-![routed layout of run rec-2: registers coloured by unit, logic grey, macros black](runs/route.png)
+![routed layout of run repair-1: registers coloured by unit, logic grey, macros black](runs/route.png)
 
 ## Status
 
 Release 1.4 is signed off (run `release-1.4`, tag `v1.4`, commit 6a7e29b).
-Release 1.5, the block's first power and area recovery, is not signed
-off. Its development run `cand-1.5` passed every check of the sign-off
-command but `lvs`, `drc` and `routing`, which failed on one cause, fixed
-in 782fb60 but not yet run through the flow (runs/candidate_1_5.rst). Release 1.5 is a new
+The design on main, laid out in run `repair-1`, passed the sign-off
+command (SIGNOFF PASS, 28 checks). Two own checks fail, the `core_clk`
+skew over every sink and the starting utilization (Open items), and no
+release has been made of it. `repair-1` ran `make signoff` from an empty
+build folder, with the stage inputs of f9eb9f0 and the testbench and
+checks of 72c703a (runs/rtl_repairs.rst). The design is a new
 implementation of the released function from one RTL and one flow:
 
 - `rtl/` and `tb/` hold the RTL and testbench of release 1.4, with the
-  functional ECO's patches folded in. The testbench is held as released.
+  functional ECO's patches folded in, the two repairs under RTL changes
+  after freeze, and the testbench cases that show them.
 - The flow synthesizes that RTL directly. The functional ECO stage, the
   patched copies and their sign-off configuration are gone; tag `v1.4`
   keeps them.
@@ -35,75 +38,77 @@ implementation of the released function from one RTL and one flow:
   a last sweep, core clock leaves are driven by BUFx12 instead of BUFx16f,
   timing-driven global placement repairs only virtually, and the synthesis
   buffers are removed before placement.
-- The ECO stage repairs slew with `scan_en` free, and a driver still over
-  the slew limit on the final extraction takes a faster flavor of its cell.
+- The ECO stage repairs slew with `scan_en` free. On the final extraction,
+  a driver still over the slew limit, and every cell on a path below 2 ps
+  in the coupled case of `make coupling`, takes a faster flavor of its cell.
 - Every stage reports through the shared `report_stage`, and
   `scripts/check_floorplan.tcl` reads the routed database as well (`make
   check-floorplan-final`, part of `make signoff`).
 
-### Release 1.4 and the recovery
+### Release 1.4 and the design on main
 
 Release 1.4's figures are those of run `release-1.4`, and the hold buffers
 and power groups those of `rebuild-1.4`, its rebuild from tag `v1.4`
-measured by the current scripts. The recovery's figures are those of
-run `rec-2` on 3ed2c73 (runs/power_area_recovery.rst). Power is at TT on
-the testbench's sustained workload; every figure that involves the macros
-rests on their typical-only Liberty and is an estimate.
+measured by the current scripts. The figures of the design on main are
+those of run `repair-1` (`make hold-buffers` and `make power-groups` on its
+database and sign-off run). Power is at TT on the testbench's sustained
+workload; every figure that involves the macros rests on their
+typical-only Liberty and is an estimate.
 
-| figure | target | release 1.4 | `rec-2` |
+| figure | target | release 1.4 | `repair-1` |
 |---|---|---|---|
-| hold buffers on scan inputs | | 419 | 403 |
-| hold buffers on macro inputs | at most 192 (10% of 1.4) | 1,921 | 2 |
+| hold buffers on scan inputs | | 419 | 411 |
+| hold buffers on macro inputs | at most 192 (10% of 1.4) | 1,921 | 4 |
 | hold buffers, lane pin registers to FIFO entries | | 0 | 0 |
-| hold buffers on other paths | | 600 | 505 |
-| hold buffers in all | at most 1,470 (half of 1.4) | 2,940 | 910 |
-| placed cells | | 75,024 | 69,023 |
-| cell area | at most 10,480 um2 (97% of 1.4) | 10,805 um2 | 10,385 um2 |
-| clock network power | | 8.13 mW | 6.50 mW |
-| register power | | 15.38 mW | 14.43 mW |
-| combinational power | | 14.80 mW | 12.67 mW |
+| hold buffers on other paths | | 600 | 541 |
+| hold buffers in all | at most 1,470 (half of 1.4) | 2,940 | 956 |
+| placed cells | | 75,024 | 69,042 |
+| cell area | at most 10,480 um2 (97% of 1.4) | 10,805 um2 | 10,389 um2 |
+| clock network power | | 8.13 mW | 6.56 mW |
+| register power | | 15.38 mW | 14.42 mW |
+| combinational power | | 14.80 mW | 12.63 mW |
 | macro power (estimate) | | 62.89 mW | 62.87 mW |
-| leakage, within the groups above | | 1.13 mW | 1.16 mW |
-| logic power, the total less the macros | at most 34.5 mW (90% of 1.4) | 38.31 mW | 33.59 mW |
-| `power_mw` (estimate) | at most 97.4 | 101.2 | 96.46 |
+| leakage, within the groups above | | 1.13 mW | 1.15 mW |
+| logic power, the total less the macros | at most 34.5 mW (90% of 1.4) | 38.31 mW | 33.61 mW |
+| `power_mw` (estimate) | at most 97.4 | 101.2 | 96.47 |
 
 ### Targets of the specification
 
-| target | specification | release 1.4 (`release-1.4`) | recovery (`rec-2`) |
+| target | specification | release 1.4 (`release-1.4`) | design on main (`repair-1`) |
 |---|---|---|---|
-| setup, both modes, SS 0.63 V 100 C, 5% OCV | met | +7.2 ps in `func` at SS (TT +165.8, FF +229.4); `shift` +6.6 ns | +12.4 ps in `func` at SS (TT +150.1, FF +215.5); `shift` +6.56 ns |
-| hold, both modes, SS, TT and FF | met | +4.9 ps at FF, +8.1 at TT, +14.4 at SS | +3.8 ps at FF, +10.1 at TT, +17.1 at SS |
-| setup with every reserved M7 track wired, coupling doubled | met | +3.9 ps | +4.9 ps (`make coupling`) |
-| per-lane capture clock spread | at most 20 ps | 3.2 to 12.2 ps | 2.3 to 9.0 ps (own check) |
-| per-lane insertion from the pin | at most 150 ps | 115.5 to 127.6 ps | 117.4 to 131.4 ps (own check) |
-| lane port skew | at most 60 ps | up to 24.5 ps at SS | up to 25.1 ps at SS |
-| core_clk skew | at most 80 ps | 54.2 ps, macro pins at their arrival; 145.3 ps with them at arrival + 90 ps (`rebuild-1.4`'s final stage, the current check) | 62.5 ps over the flops, and over every sink with the macro pins at arrival + 90 ps (own check) |
-| macro clock schedule | 90 +- 20 ps ahead of their registers at SS | 13 to 33 ps after the mean flop (`rebuild-1.4`'s final stage) | 84.0 to 95.4 ps ahead, 0.6 to 6.0 ps off (own check) |
-| core_clk insertion | at most 350 ps | 309.5 ps | 321.4 ps (own check) |
-| clock slew | at most 60 ps at TT | 29.3 ps | 34.1 ps |
-| slew | at most 320 ps | 261.9 ps at SS, no pin over | **340.3 ps at SS on 13 scan-enable pins, fails**; 284.8 ps at TT |
-| SLVT share | at most 28% of cells | 6.7% | 10.5% (7,224 of 69,023, own check) |
+| setup, both modes, SS 0.63 V 100 C, 5% OCV | met | +7.2 ps in `func` at SS (TT +165.8, FF +229.4); `shift` +6.6 ns | +9.3 ps in `func` at SS (TT +139.7, FF +208.1); `shift` +6.56 ns |
+| hold, both modes, SS, TT and FF | met | +4.9 ps at FF, +8.1 at TT, +14.4 at SS | +5.0 ps at FF, +10.4 at TT, +17.9 at SS |
+| setup with every reserved M7 track wired, coupling doubled | met | +3.9 ps | +5.1 ps (`make coupling`) |
+| per-lane capture clock spread | at most 20 ps | 3.2 to 12.2 ps | 3.5 to 8.5 ps (own check) |
+| per-lane insertion from the pin | at most 150 ps | 115.5 to 127.6 ps | 114.9 to 132.4 ps (own check) |
+| lane port skew | at most 60 ps | up to 24.5 ps at SS | up to 23.7 ps at SS |
+| core_clk skew | at most 80 ps | 54.2 ps over every sink at its arrival | **142.5 ps over every sink at its arrival, fails the own check**; 65.9 ps over the flops, and 65.9 ps with the macro pins at arrival + 90 ps (own check) |
+| macro clock schedule | 90 +- 20 ps ahead of their registers at SS | 13 to 33 ps after the mean flop (`rebuild-1.4`'s final stage) | 91.8 to 101.1 ps ahead of the mean flop, 0.0 to 11.7 ps off (own check) |
+| core_clk insertion | at most 350 ps | 309.5 ps | 325.8 ps (own check) |
+| clock slew | at most 60 ps at TT | 29.3 ps | 30.5 ps |
+| slew | at most 320 ps | 261.9 ps at SS, no pin over | 299.0 ps at SS, no pin over; 277.1 ps at TT |
+| SLVT share | at most 28% of cells | 6.7% | 10.0% (6,909 of 69,042, own check) |
 | outline | rectangle 1.25:1, long side west, at most 22,644 um2 | die 134.592 x 168.240 um | the same (own check and sign-off) |
 | starting utilization | 50% | 49.96% at floorplan | **50.03% at floorplan, fails the own check's at most 50%**; 56.2% after the ECO |
 | pins | west lanes and tap port, north ring, south clock, reset, scan | as specified | as specified (own check) |
 | routing layers | M1 to M7 signals, M8 and M9 supplies | met, 0 open nets | met, 0 open nets |
 | reserved M7 tracks | no block shape on every third track | none | none in the layout or the abstract (own check) |
 | DRC | no class beyond a stock block's | 0 judged, 0 router violations | 0 judged, 0 router violations |
-| static IR drop | 3% per rail | 1.04% (estimate) | 1.05% (estimate) |
-| power | | 101.2 mW, 62.9 in the macros (estimate) | 96.46 mW, 62.87 in the macros (estimate) |
+| static IR drop | 3% per rail | 1.04% (estimate) | 1.25% (estimate) |
+| power | | 101.2 mW, 62.9 in the macros (estimate) | 96.47 mW, 62.87 in the macros (estimate) |
 | RTL comparison | every register and macro input | `rtl` 7 of 7, `equiv` 6 of 6 | `rtl` 7 of 7, `equiv` 6 of 6 |
 | throughput | at least 15.8 lag updates per cycle | 15.977 | 15.977 |
-| size | about 50,000 cells, at most 100,000 | 66,481 synthesized, 75,024 placed | 66,435 synthesized, 69,023 placed |
+| size | about 50,000 cells, at most 100,000 | 66,481 synthesized, 75,024 placed | 66,362 synthesized, 69,042 placed |
 | coverage | 90% of lines and branches | 99.2%, 98.7% | 99.2%, 98.7% |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
 
 Own checks are the project's scripts; every other figure is from the
-sign-off command. In `rec-2` the sign-off command (run
-`rec-2-record`, `signoff run ... --record` on its database) passed 26
-checks and failed `electrical` on the scan-enable slew above; every own
-check passed but the starting utilization. Release 1.4's figures were
-judged with its functional ECO's configuration, and its core_clk skew
-with the rule of that release.
+sign-off command. In `repair-1` the sign-off command passed 28 checks,
+and its record run `repair-1-record` (`signoff run ... --record` on the
+same database) passed 27 and wrote `runs/signoff.csv`; `make coupling`, scan shift, four-state, reset and
+floorplan checks passed, and the layout and clock checks failed only the
+starting utilization and the `core_clk` skew over every sink. Release
+1.4's figures were judged with its functional ECO's configuration.
 
 ### Rebuilding releases 1.4 and 1.3
 
@@ -189,24 +194,19 @@ its commit message.
 
 ## Open items
 
-- Release 1.5 is not signed off. In `cand-1.5` the ECO stage wrote its
-  outputs a second time after an extraction in the same session, and the
-  DEF, from which the GDS is streamed, lost wire patches: the sign-off
-  command's `lvs` check found 19 shapes of the database missing from the
-  GDS, `drc` the vias and corners that the patches had covered, and
-  `routing` the same in the database. The stage now extracts in a
-  session of its own and writes once (782fb60).
-  On `eco-check`'s database that passed `lvs` and `drc` alone (run
-  `lvs-fix`), but the ECO stage of 782fb60 has not run in the flow. Still to do: `make signoff` of
-  the candidate in the cached build folder (from the ECO stage), its record
-  in a `--record` run of its own, and then one uninterrupted `make signoff
-  SIGNOFF_FLAGS=--release` from a clean checkout of the commit that holds
-  that record. `runs/signoff.csv` holds the record of `rec-2` until then.
-- In `cand-1.5`, and in the same ECO stage with every wire patch kept
-  (`coupling-check`), `make coupling` misses by 0.1 ps on one endpoint,
-  `u_picker.contender_key[83]_reg/D`, where `rec-2` held +4.9 ps. The ECO
-  stage's setup repair against the coupled extraction leaves it short; it
-  is not fixed.
+- No release has been made of the design on main. A release is one
+  uninterrupted `make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout of the commit that holds its record, with an empty build
+  folder. `runs/signoff.csv` holds the record of `repair-1`.
+- The `core_clk` skew over every sink at its own arrival is 142.5 ps
+  against at most 80 ps in `repair-1`: the flops spread over 65.9 ps, and
+  the macro clock pins arrive 91.8 to 101.1 ps ahead of the mean flop by
+  the macro clock schedule (doc/specification.rst, Clock trees). The
+  schedule is kept because it covers the macros' hold time with clock
+  arrival (4 hold buffers on macro inputs, against 1,921 in release 1.4).
+  The sign-off command's pending list takes only the rows of the
+  specification's locked list, which has none for this own check, so the
+  miss is given here, in the target table and in the specification.
 - The own layout check reads a starting utilization of 50.03% against at
   most 50% (release 1.4: 49.96%). The floorplan stage adds the same
   42.7 um2 to the synthesized netlist as in release 1.4 (38.1 um2 of macro
@@ -229,8 +229,7 @@ its commit message.
 - The register activity of `activity-1` comes from a two-state simulation
   of one seed of the workload.
 - Two mutants survive (6 and 94), with the argument for each in
-  doc/verification.rst. The testbench is held as released, so no test was
-  added for them. Two reset cases are reached only in part (a ring request
+  doc/verification.rst. No test has been added for them. Two reset cases are reached only in part (a ring request
   against a soft reset or resync at its hand-over, and a running core that
   sees the ring alone enter reset), with the reasons in
   doc/verification.rst, Reset tests.
@@ -238,6 +237,10 @@ its commit message.
   at overlapping lags, and a register read in the cycle of an update. The
   I5 test checks the offered taps against the placed groups, not the peak
   against L-1 to L+2.
+- The testbench's model of the `GROUP` registers decides whether a write
+  with `placed` 1 is ignored at the time the bench sends it. A removal
+  taken while such a write is still on the ring would be modelled wrongly;
+  no run of the bench does that.
 - A ring packet cut short after its hop count escapes the CRC-8 check once
   in 256 cuts (specification, Register ring).
 - The sign-off of release 1.4 ran in two steps in one build folder
