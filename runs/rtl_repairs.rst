@@ -201,3 +201,11 @@ same cause (:doc:`candidate_1_5`). ``make hold-buffers`` counted 411
 buffers on scan inputs, 4 on macro inputs, none between lane pin
 registers and FIFO entries and 541 on other paths. ``make power-groups``
 agreed with the sign-off run's report in every group.
+
+``make check-layout-fails`` on the same database (run ``broken-repair-1``)
+failed each damaged input on its item but one. The narrowed core cannot be
+judged while the clean database already fails the starting utilization,
+as in ``broken-rec-2``::
+
+   layout broken PASS: delayed macro clock pin
+   layout broken FAIL: narrower floorplan core, the clean input already fails starting_utilization_pct

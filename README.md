@@ -217,7 +217,8 @@ its commit message.
   function, but without them the floorplan would still read 50.02%, and
   the die cannot grow under the limit of 22,644 um2. While the clean
   database fails that item, `tests/layout/broken.sh` cannot show the
-  narrowed-core damage failing it (run `broken-rec-2`).
+  narrowed-core damage failing it (runs `broken-rec-2` and
+  `broken-repair-1`).
 - Three flops of the peak picker (`u_picker.quarter_slot[1][2]`, `[2][3]`
   and `[3][2]`) hold a constant after their first load, because the upper
   bits of a quarter's slot number are the quarter's own. Folding them is
