@@ -374,9 +374,11 @@ skew rule that counted each macro pin at its arrival plus A.
      - Counting macro pins at arrival plus A lets a chosen constant meet the
        80 ps target.
      - medium
-     - The flops alone are held to 80 ps as well, and each macro's offset is
-       reported beside the skew.
-     - own clock check, ``core_clk_flop_skew_ps``
+     - The skew is taken over every sink at its own arrival, the flops
+       alone are held to 80 ps as well, and each macro's offset is reported
+       beside the skew. The skew over every sink then misses the target by
+       design (specification, Clock trees).
+     - own clock check, ``core_clk_skew_ps`` and ``core_clk_flop_skew_ps``
    * - C7
      - The corner of the skew measurement was not stated; at FF the rule
        would add the SS advance to a smaller one.

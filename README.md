@@ -146,7 +146,7 @@ needs for its sign-off checks.
 | `make hold-buffers` | hold buffers of the final database by class: scan inputs, macro inputs, lane pin registers to FIFO entries, other paths (`HOLD_DB` names another database) |
 | `make floorplan-cells` | cells that the floorplan stage adds to the synthesized netlist, by master, and the masters whose Liberty area differs from their footprint |
 | `make power-groups` | power of a sign-off run by group: clock network, registers, combinational logic, macros and leakage, with the registers that hold their value on the workload (`SIGNOFF_RUN` names another run) |
-| `tests/layout/run.sh` | own checks on the routed database: lane capture spread and insertion, core skew and insertion with each macro pin against its schedule, SLVT share, outline, starting utilization, pin sides and order, reserved M7 tracks in the layout and the abstract; `tests/layout/broken.sh` shows each failing on a damaged input |
+| `tests/layout/run.sh` | own checks on the routed database: lane capture spread and insertion, core skew over every sink and over the flops, insertion, each macro pin against its schedule, SLVT share, outline, starting utilization, pin sides and order, reserved M7 tracks in the layout and the abstract; `tests/layout/broken.sh` shows each failing on a damaged input |
 | `tests/fourstate/run.sh` | four-state simulation: no control output unknown after reset, lane clocks starting late |
 | `tests/resets/run.sh` (`make resets`) | the reset sweeps of the testbench at every offset, and resets from random start states for three seeds from random flops; `tests/resets/broken.sh` (`make resets-fails`) runs each reset and interface check once with its expected outcome inverted |
 | `tests/scan/run.sh NETLIST CHAINS` | scan shift through every chain of the final netlist, in the order of `scan_chains_cts.txt` (chains reordered by clock leaf after the trees) |
