@@ -158,16 +158,18 @@ Tap-update port
 ``tap_data`` is stable and ``tap_valid`` stays high until the update is
 accepted. The only exception is a reset of the core (``rst_n`` or a soft
 reset), which withdraws the offer. ``tap_ready`` may be high at any time.
-``tap_valid`` is low while the core is in reset. It falls as soon as ``rst_n``
-falls, through the asynchronous set of the core reset synchronizer and one
-gate, so no update is taken at a core edge after the fall. Static timing
-does not trace that path, so the fall reaches the pin an untimed delay
-after ``rst_n``. After a soft reset acts, ``tap_valid`` is low from the
-next core cycle on. ``tap_data`` is 0 from the second core edge after ``rst_n``
-falls, and from the second core cycle after a soft reset acts, until the
-first offer. Before then, while ``tap_valid`` is low, it may show the last
-offer or the pick of a last sweep that is never offered. Afterwards it
-holds the last offer while ``tap_valid`` is low.
+``tap_valid`` is low while the core is in reset. It falls as soon as
+``rst_n`` falls, through the asynchronous set of the core reset synchronizer
+and one gate. Static timing does not trace that path, so the fall reaches
+the pin an untimed delay after ``rst_n``, and no update is taken at a core
+edge that comes later than that delay after the fall. An update taken at an
+edge within that delay is followed by the removals that the reset queues.
+After a soft reset acts, ``tap_valid`` is low from the next core cycle on.
+``tap_data`` is 0 from the second core edge after ``rst_n`` falls, and from
+the second core cycle after a soft reset acts, until the first offer. Before
+then, while ``tap_valid`` is low, it may show the last offer or the pick of
+a last sweep that is never offered. Afterwards it holds the last offer while
+``tap_valid`` is low.
 
 The equalizer is told only of groups that it accepts from this port and of
 their removals. A ``GROUP`` write that places a group sends nothing, so a

@@ -58,7 +58,8 @@ adds ``datapath_reset``, a registered signal from ``control_registers`` that
 is high during ``core_reset`` and for 16 core cycles after a write of
 ``COMMAND.soft_reset``. Every unit of the core datapath (history, canceller,
 snapshot, correlator, accumulators, picker) uses ``datapath_reset`` as its
-synchronous reset. ``word_assembler`` and ``control_registers`` use
+synchronous reset. The picker also gates ``tap_valid`` and its update flag
+with ``core_reset``. ``word_assembler`` and ``control_registers`` use
 ``core_reset``. Datapath registers that are qualified by a valid bit need no
 reset.
 
@@ -140,7 +141,12 @@ the value during cycle t, after the rising edge that starts cycle t.
      - 1, 2, 10, 1
      - ``u_registers``
      - canceller, picker
-     - a ``GROUP`` write, already checked for a legal lag
+     - a ``GROUP`` write, already checked for a legal lag and, with ``placed`` 1, for a waiting removal of its group
+   * - ``removal_pending``
+     - 4
+     - ``u_picker``
+     - ``u_registers``
+     - group g's removal is requested, queued or at the port; a ``GROUP`` write with ``placed`` 1 to group g is dropped
    * - ``coef_write``, ``coef_index``, ``coef_write_value``
      - 1, 3, 10
      - ``u_registers``
