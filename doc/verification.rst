@@ -12,7 +12,7 @@ and branch coverage and against drawn mutants.
 Reflective channel
 ------------------
 
-Run ``reflections`` (lines 2281 to 2333) puts echoes at lags 8, 180 (split
+Run ``reflections`` (lines 2506 to 2558) puts echoes at lags 8, 180 (split
 with 181), 300 and 519 with the equalizer refusing updates, reads the profile
 around each, and checks the first offer, the peak sizes and that no echo
 leaks to other lags. The equalizer then accepts, and the run requires all
@@ -38,92 +38,92 @@ reset by stopping ``core_clk`` or ``ring_clk`` across ``rst_n``.
      - covered
    * - alone
      - ``rst_n``
-     - resets 2659 to 2695
+     - resets 2884 to 2920
      - yes
    * - alone
      - soft reset
-     - resets 2634 to 2657, exact 1414 to 1423
+     - resets 2859 to 2882, exact 1414 to 1423
      - yes
    * - alone
      - resync
-     - resets 2612 to 2621, lanes 3830 to 3865
+     - resets 2837 to 2846, lanes 4055 to 4090
      - yes
    * - alone
      - lane
-     - lanes 3789 to 3810 and 3843 to 3857
+     - lanes 4014 to 4035 and 4068 to 4082
      - yes
    * - alone
      - core, ring
-     - resets 2875 to 2929, 2826 to 2873
+     - resets 3100 to 3154, 3051 to 3098
      - yes
    * - in mid-traffic
      - ``rst_n``, soft reset, resync, lane
-     - resets 2659, 2634, 2612, reset_min 3018 to 3052, lanes 3843
+     - resets 2884, 2859, 2837, reset_min 3243 to 3277, lanes 4068
      - yes
    * - in mid-traffic
      - core, ring
-     - resets 2885 to 2893, 2839 to 2855
+     - resets 3110 to 3118, 3064 to 3080
      - yes
    * - access in the first cycle after the reset
      - ``rst_n``
-     - resets 2663 to 2688
+     - resets 2888 to 2913
      - yes
    * - access in the first cycle after the reset
      - soft reset
-     - resets 2634 to 2657, reset_sweep 3152 to 3236 (``tap_ready``) and
-       3341 to 3394 (ring request)
+     - resets 2859 to 2882, reset_sweep 3377 to 3461 (``tap_ready``) and
+       3566 to 3619 (ring request)
      - yes, see below
    * - access in the first cycle after the reset
      - resync, lane
-     - lanes 3867 to 3876 and 3887 to 3899, reset_random 3488 to 3519
+     - lanes 4092 to 4101 and 4112 to 4124, reset_random 3713 to 3744
      - yes
    * - access in the first cycle after the reset
      - core, ring
-     - resets 2909 to 2923, 2857 to 2867, reset_random 3570 to 3584 and
-       3618 to 3625
+     - resets 3134 to 3148, 3082 to 3092, reset_random 3795 to 3809 and
+       3843 to 3850
      - yes
    * - minimum length, alone
      - every reset
-     - resets 2665, 2843 and 2891, reset_min 3040, lanes 3789
+     - resets 2890, 3068 and 3116, reset_min 3265, lanes 4014
      - yes
    * - minimum length, together
      - soft reset with resync, ``rst_n`` during a soft reset or behind a
        resync, ``rst_n`` with late lanes
-     - resets 2697 to 2731
+     - resets 2922 to 2956
      - yes
    * - from a random start state
      - ``rst_n``
-     - reset_min 3018 to 3052
+     - reset_min 3243 to 3277
      - yes
    * - from a random start state
      - soft reset, resync, lane, core, ring
-     - reset_random 3397 to 3635 and 3736 to 3772
+     - reset_random 3622 to 3860 and 3961 to 3997
      - yes
    * - in each cycle of a transfer between clocks
      - ``rst_n`` against a lane word
-     - reset_min 3056 to 3068 (eight lane phases)
+     - reset_min 3281 to 3293 (eight lane phases)
      - yes
    * - in each cycle of a transfer between clocks
      - ``rst_n`` against a passing ring packet
-     - ring, from 4228 (every nibble offset 0 to 37)
+     - ring, from 4453 (every nibble offset 0 to 37)
      - yes
    * - in each cycle of a transfer between clocks
      - ``rst_n`` against a ring request handshake
-     - reset_min 3028 to 3052, reset_sweep 3726 to 3731
+     - reset_min 3253 to 3277, reset_sweep 3951 to 3956
      - yes: every ring cycle of the request, and every core cycle of the
        hand-over in ``tests/resets/run.sh``
    * - in each cycle of a transfer between clocks
      - soft reset, resync, core against a lane word
-     - reset_sweep 3677 to 3705
+     - reset_sweep 3902 to 3930
      - yes: every core cycle in ``tests/resets/run.sh``
    * - in each cycle of a transfer between clocks
      - core, ring against a ring request
-     - reset_sweep 3718 to 3731
+     - reset_sweep 3943 to 3956
      - yes: every ring cycle, and for the ring every core cycle of the
        hand-over, in ``tests/resets/run.sh``
    * - in each cycle of a transfer between clocks
      - soft reset, resync against a ring request
-     - reset_sweep 3707 to 3716
+     - reset_sweep 3932 to 3941
      - partly: only the header of a request behind the ``COMMAND`` write
 
 The bench runs ``reset_random`` and ``reset_sweep`` take a seed-dependent
@@ -173,7 +173,7 @@ never places group 1 afterwards. A core that is out of reset while the ring
 alone enters reset with a request pending is not reached, because no port
 resets the ring alone.
 
-No stale lane entry survives a core reset alone (reset_random 3549 to 3597).
+No stale lane entry survives a core reset alone (reset_random 3774 to 3822).
 While ``core_clk`` is stopped the lanes take a start gap, a start word and
 two more words, and then continuous words without a gap. The stale start word
 is the only one, so ``STATUS.started`` stays 0 after the release exactly when
@@ -283,6 +283,28 @@ where it gives none, from the outcome listed here. Tasks are in
      - ``tap_valid`` is 0 at that edge and no update is taken while
        ``rst_n`` is low, so the equalizer model holds no group and the
        update's ``GROUP`` register reads 0 after the reset
+   * - ``CONTROL`` write that changes ``dwell`` from 4 to 5 at 40 and 490
+       core cycles after the update that ends a dwell, and from 4 to 2 at 40
+       and 300 cycles after it, every later update taken at once
+     - cases, ``dwell_at_write``
+     - the open dwell and the next one last 32 and 32, 16 and 32, 4 and 4,
+       and 11 or 12 and 4 sweeps by the dwell field of their updates, and each
+       update rises 32 cycles per sweep after the one before
+   * - ``GROUP`` writes that place groups 0 and 1 at lag 200 and groups 2 and 3
+       at lag 199, with coefficients of 32, 16, 32 and 16 on the taps at lag
+       200 against an echo of 6 error steps there, ``step`` 0
+     - cases, ``overlapping_groups``
+     - the four groups read back placed, the profile at lag 200 after a dwell
+       of 16 sweeps is below 160, against 640 for a missing share of one error
+       step, and with ``COEF0[0]`` cleared it is 320 to 1920 (1,280 expected)
+   * - register read against the acceptance of group 0's update, taken 3
+       cycles before to 2 after the cycle in which a write of the same timing
+       acts
+     - cases, ``reads_at_accept``
+     - ``STATUS`` shows the offer with group 0 not placed, or the reverse, and
+       changes once, which gives the read's own cycle. ``GROUP[0]`` and
+       ``COEF0[0]`` read in the acceptance cycle return 0 and the written
+       0x155, and read in the cycle after it the placement and 0
 
 The testbench's own view of the groups follows the same rule. A ``GROUP``
 write with ``placed`` 1 leaves a group free while a removal of that group is
@@ -307,15 +329,42 @@ cycles to its update). Each case is one soft reset, one aimed write and one
 chosen acceptance.
 
 ``+picker=NAME`` runs one group of picker cases after the calibration
-(``coefficient``, ``hold``, ``clear``, ``place``, ``wait``, ``removal`` or
-``soft``), so that each group can be shown failing on its own.
+(``coefficient``, ``hold``, ``clear``, ``place``, ``wait``, ``removal``,
+``soft``, ``dwell``, ``read`` or ``overlap``), so that each group can be shown
+failing on its own.
 
-Three outcomes are checked only in part. The write cycle is defined by the
-acceptance that wins against a ``GROUP`` clear, so that outcome is used
-rather than checked. The peak rule against a placed group (P outside L_g-1
-to L_g+2) is checked as taps that do not overlap, because the bench reads no
-profile in these cases. The dwell latency after a ``CONTROL`` write is not
-checked.
+The start of a sweep is not seen at the ports, so ``dwell_at_write`` judges
+the dwell lengths against every start that the documents allow. The update
+that ends a dwell rises d cycles after the 32 cycles of its last sweep, and d
+lies between 0 and the measured pick delay less 33, because the sweep after
+an acceptance starts no earlier than the next cycle. With the sweeps back to
+back, the bench forms the lengths that the rule for a new ``dwell`` gives
+for each d, taking either value for a sweep that starts 1 cycle after the
+write. Writes far from the sweep that would end the dwell have one outcome
+for every d. At 300 cycles in the shrinking case the dwell ends with the
+first sweep that starts after the write, the 11th or the 12th.
+
+The documents bound the cycle in which a register read acts (at most 4 core
+cycles after the request toggles) but do not tie it to the cycle of a write
+with the same timing. A first version of the check assumed that they act
+in the same cycle, and it failed (``read of 010 in core cycle 171314,
+update of group 0 taken in cycle 171313``), so ``reads_at_accept`` now finds
+the read's cycle from ``STATUS.offered``, which is ``tap_valid`` in that
+cycle. In the ``cases`` run of ``tb-cases`` a read acts one core cycle
+before a write whose header arrives at the same ring edge. Every register read is served
+with the same latency, so ``GROUP[0]`` and ``COEF0[0]`` are read in that
+cycle and the one after.
+
+Four outcomes are checked only in part or not at all. The write cycle is
+defined by the acceptance that wins against a ``GROUP`` clear, so that
+outcome is used rather than checked. The peak rule against a placed group (P
+outside L_g-1 to L_g+2) is checked as taps that do not overlap, because the
+bench reads no profile in these cases. A register read in the cycle of an
+LMS update is not aimed, because the cycle of an LMS update is not seen at
+the ports. The adaptation cases only require every coefficient read to be a
+state of the LMS trajectory, in order. The documents do not say how many
+sweeps a dwell adds when ``dwell`` shrinks below the sweeps that it has
+already made, so ``dwell_at_write`` checks the lengths and not the profile.
 
 Dwell after held removals
 -------------------------

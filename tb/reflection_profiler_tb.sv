@@ -2196,6 +2196,221 @@ module reflection_profiler_tb;
                    ready_cycle, taken));
   endtask
 
+  // Dwell lengths that the rule for a CONTROL write allows to the open dwell
+  // and the next one. The write acts x cycles after the update that ends the
+  // dwell before them. That update rises d cycles after the 32 cycles of its
+  // last sweep, and d lies from 0 to pick_delay - 33, because the sweep after
+  // an acceptance starts no earlier than the next cycle. A sweep that starts
+  // 1 cycle after the write may use either value.
+  function automatic bit dwell_pair_allowed(int open_length, int next_length, int old_length, int new_length,
+                                            longint x);
+    int     lengths [2];
+    int     dwell;
+    int     count;
+    int     limit;
+    longint start;
+    for (int d = 0; d <= pick_delay - 33; d++)
+      for (int either = 0; either < 2; either++) begin
+        lengths = '{0, 0};
+        dwell = 0;
+        count = 0;
+        for (int sweep = 0; dwell < 2 && sweep < 4 * (old_length + new_length); sweep++) begin
+          start = 32 * sweep - d;
+          if (start >= x + 2 || (start == x + 1 && either == 1))
+            limit = new_length;
+          else
+            limit = old_length;
+          count++;
+          if (count >= limit) begin
+            lengths[dwell] = count;
+            dwell++;
+            count = 0;
+          end
+        end
+        if (lengths[0] == open_length && lengths[1] == next_length)
+          return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  // CONTROL.dwell written the given number of cycles after the update that
+  // ends a dwell of 2^PICKER_DWELL sweeps, with every later update taken at
+  // once. The open dwell and the next one are read from the dwell field of
+  // their updates, which must also rise 32 cycles per sweep apart.
+  task automatic dwell_at_write(int new_dwell, int after);
+    longint  first;
+    longint  write_at;
+    longint  rise_at;
+    int      index;
+    int      count;
+    int      lengths [2];
+    bit      timed;
+    bit      allowed;
+    string   what;
+    packet_t sent;
+    picker_setup(first);
+    aim_on = 1'b0;
+    what = $sformatf("CONTROL.dwell written from %0d to %0d %0d cycles after an update", PICKER_DWELL, new_dwell,
+                     after);
+    sent = make_packet(WRITE, CONTROL, control_value(new_dwell, 0, 1'b0, 1'b1));
+    count = offers.size();
+    aim_at_pick(sent, after, first, READY_ALWAYS, write_at, rise_at, index);
+    expect_accepted(index, what);
+    dwell_setting = new_dwell;
+    wait_offers(count + 3, 32 * ((1 << PICKER_DWELL) + 2 * (1 << new_dwell) + 8), what);
+    ready_mode = READY_NEVER;
+    if (offer_cycles[count] != rise_at)
+      fail($sformatf("%s: the update before the write rose in cycle %0d, expected %0d", what, offer_cycles[count],
+                     rise_at));
+    for (int i = 0; i < 2; i++)
+      lengths[i] = payload_dwell(offers[count + 1 + i]);
+    timed = offer_cycles[count + 1] == rise_at + 32 * lengths[0]
+            && offer_cycles[count + 2] == offer_cycles[count + 1] + 32 * lengths[1];
+    allowed = dwell_pair_allowed(lengths[0], lengths[1], 1 << PICKER_DWELL, 1 << new_dwell, write_at - rise_at);
+    if ((!timed || !allowed) ^ broken(32))
+      fail($sformatf("%s in cycle %0d: updates %h and %h rose in cycles %0d and %0d after dwells of %0d and %0d sweeps",
+                     what, write_at, offers[count + 1], offers[count + 2], offer_cycles[count + 1],
+                     offer_cycles[count + 2], lengths[0], lengths[1]));
+    note($sformatf("%s in cycle %0d: dwells of %0d and %0d sweeps", what, write_at, lengths[0], lengths[1]));
+    write_control(PICKER_DWELL, 0);
+  endtask
+
+  // A register read whose header is sampled at the ring edge that a write
+  // of the same timing would act in cycle w, with group 0's waiting update
+  // taken in cycle w + offset. COEF0[0] is set before, so that the placement
+  // visibly clears it.
+  task automatic read_at_accept(logic [11:0] address, int offset, output logic [31:0] value);
+    longint  first;
+    longint  header;
+    longint  read_at;
+    int      index;
+    int      count;
+    packet_t request;
+    packet_t collect;
+    packet_t reply;
+    picker_setup(first);
+    aim_on = 1'b0;
+    write_register(coefficient_address(0, 0), 32'h0000_0155);
+    request = make_packet(READ, address, 32'h0);
+    collect = make_packet(COLLECT, address, 32'h0);
+    count = accepts.size();
+    header = ring_edges + 4;
+    read_at = write_cycle(header);
+    ready_cycle = read_at + offset;
+    ready_then = READY_NEVER;
+    ready_mode = READY_AT;
+    send_at_edge(request, header, index);
+    expect_accepted(index, $sformatf("read request of %03h against an acceptance", address));
+    reply = '0;
+    for (int poll = 0; poll < 20 && reply.status != ACCEPTED; poll++) begin
+      transact(collect, reply);
+      check_reply(collect, reply);
+    end
+    if (reply.status != ACCEPTED)
+      fail($sformatf("read of %03h against an acceptance never served", address));
+    value = reply.data;
+    wait_core(20);
+    if (accepts.size() != count + 1 || accept_cycles[count] != ready_cycle)
+      fail($sformatf("update of group 0 for a read near cycle %0d was not taken in cycle %0d alone", read_at,
+                     ready_cycle));
+  endtask
+
+  // The documents bound the core cycle in which a register read acts but do
+  // not tie it to a write's, so it is found from STATUS, whose offered bit
+  // is tap_valid. A read in the acceptance cycle or before it sees the offer
+  // and group 0 not yet placed, and a later one sees the reverse, never a mix.
+  // GROUP[0] and COEF0[0] read in the last cycle before the read's own and in
+  // the read's own then return the values from after and from before the
+  // update, as every register read is served with the same latency.
+  task automatic reads_at_accept();
+    logic [31:0] value;
+    logic [31:0] earlier;
+    logic [31:0] later;
+    logic [11:0] addresses [2];
+    int          own;
+    addresses[0] = group_address(0);
+    addresses[1] = coefficient_address(0, 0);
+    own = 100;
+    for (int offset = -3; offset <= 2; offset++) begin
+      read_at_accept(STATUS, offset, value);
+      if ((value[OFFERED] === value[8]) ^ broken(35))
+        fail($sformatf("STATUS read against an acceptance %0d cycles after a write of the same timing reads %h: offered %b with group 0 placed %b",
+                       offset, value, value[OFFERED], value[8]));
+      if (value[OFFERED] && own == 100)
+        own = offset;
+      if (!value[OFFERED] && own != 100)
+        fail($sformatf("STATUS read shows the offer taken at acceptance offset %0d and still offered at %0d", offset,
+                       own));
+    end
+    if (own == 100 || own == -3)
+      fail($sformatf("STATUS reads against acceptances at offsets -3 to 2 do not locate the read's cycle (first offer seen at %0d)",
+                     own));
+    note($sformatf("a register read acts %0d core cycles from the cycle of a write of the same timing", own));
+
+    // values from after and from before the placement
+    foreach (addresses[i])
+      for (int offset = own - 1; offset <= own; offset++) begin
+        read_at_accept(addresses[i], offset, value);
+        earlier = i == 0 ? 32'h0 : 32'h0000_0155;
+        later = i == 0 ? 32'h0001_0000 | 32'(payload_lag(accepts[accepts.size() - 1])) : 32'h0;
+        if ((value !== (offset == own ? earlier : later)) ^ broken(36))
+          fail($sformatf("read of %03h %0s: reads %h, expected %h", addresses[i],
+                         offset == own ? "in the acceptance cycle" : "in the cycle after the acceptance", value,
+                         offset == own ? earlier : later));
+      end
+  endtask
+
+  // Four groups with taps on one echo, two at its lag and two one lag below,
+  // whose coefficients add up to the echo. The residual at that lag is noise
+  // only if the canceller adds all four estimates, and clearing one
+  // coefficient leaves its share of the echo.
+  localparam int OVERLAP_ECHO = 200;
+
+  task automatic overlapping_groups();
+    int          lags [4] = '{OVERLAP_ECHO, 0, 0, 0};
+    int          amplitudes [4] = '{6, 0, 0, 0};
+    int          picker_lags [4] = '{ECHO_A, ECHO_B, 0, 0};
+    int          picker_amplitudes [4] = '{5, 4, 0, 0};
+    int          group_lags [4] = '{OVERLAP_ECHO, OVERLAP_ECHO, OVERLAP_ECHO - 1, OVERLAP_ECHO - 1};
+    int          shares [4] = '{32, 16, 32, 16};
+    logic [31:0] value;
+    logic [7:0]  tag;
+    aim_on = 1'b0;
+    ready_mode = READY_NEVER;
+    removal_ready = REMOVAL_PROMPT;
+    set_echoes(1, lags, amplitudes);
+    write_control(PICKER_DWELL, 0, 1'b0, 1'b0);
+    soft_reset();
+
+    // groups 0 and 1 weigh the echo with their first tap, 2 and 3 with their second
+    for (int g = 0; g < GROUPS; g++)
+      place_group(g, group_lags[g], g < 2 ? shares[g] : 0, g < 2 ? 0 : shares[g]);
+    for (int g = 0; g < GROUPS; g++)
+      expect_register(group_address(g), 32'h0001_0000 | 32'(group_lags[g]));
+    expect_register(STATUS, 32'h0000_0f00, 32'h0000_0f00);
+    write_control(PICKER_DWELL, 0);
+
+    // a missing share of one error step leaves 640 after 16 sweeps
+    wait_generation(2);
+    read_profile(OVERLAP_ECHO, value, tag);
+    if ((magnitude(value) * 4 >= 40 * (1 << PICKER_DWELL)) ^ broken(33))
+      fail($sformatf("overlapping groups with all four shares: profile at lag %0d is %0d, expected noise below %0d",
+                     OVERLAP_ECHO, $signed(value), 10 * (1 << PICKER_DWELL)));
+    note($sformatf("overlapping groups with all four shares: profile at lag %0d is %0d", OVERLAP_ECHO,
+                   $signed(value)));
+
+    // group 0's share of two error steps taken out, which leaves 1280
+    write_register(coefficient_address(0, 0), 32'h0);
+    wait_generation(2);
+    read_profile(OVERLAP_ECHO, value, tag);
+    if (($signed(value) < 20 * (1 << PICKER_DWELL) || $signed(value) > 120 * (1 << PICKER_DWELL)) ^ broken(34))
+      fail($sformatf("overlapping groups without group 0's share: profile at lag %0d is %0d, expected about %0d",
+                     OVERLAP_ECHO, $signed(value), 80 * (1 << PICKER_DWELL)));
+    note($sformatf("overlapping groups without group 0's share: profile at lag %0d is %0d", OVERLAP_ECHO,
+                   $signed(value)));
+    set_echoes(2, picker_lags, picker_amplitudes);
+  endtask
+
   task automatic test_picker_cases();
     int lags [4] = '{ECHO_A, ECHO_B, 0, 0};
     int amplitudes [4] = '{5, 4, 0, 0};
@@ -2248,6 +2463,16 @@ module reflection_profiler_tb;
     if (picker_only inside {"", "soft"})
       for (int offset = -2; offset <= 1; offset++)
         accept_at_soft_reset(offset);
+    if (picker_only inside {"", "dwell"}) begin
+      dwell_at_write(5, 40);
+      dwell_at_write(5, 490);
+      dwell_at_write(2, 40);
+      dwell_at_write(2, 300);
+    end
+    if (picker_only inside {"", "read"})
+      reads_at_accept();
+    if (picker_only inside {"", "overlap"})
+      overlapping_groups();
     aim_on = 1'b0;
     ready_mode = READY_NEVER;
   endtask

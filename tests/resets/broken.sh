@@ -49,6 +49,11 @@ checks=(
   "29 backpressure GROUP\[3\] placed while its removal was queued"
   "30 exact dwell held by a removal: [0-9]* tap events before offer"
   "31 backpressure update [0-9a-f]* after held removals is at no echo"
+  "32 cases,picker=dwell CONTROL.dwell written from 4 to 5 40 cycles after an update"
+  "33 cases,picker=overlap overlapping groups with all four shares"
+  "34 cases,picker=overlap overlapping groups without group 0's share"
+  "35 cases,picker=read STATUS read against an acceptance"
+  "36 cases,picker=read read of 01[01] in the (acceptance cycle|cycle after the acceptance)"
 )
 
 tests/resets/run.sh --work "$work" --design "$design" --build-only || exit 1

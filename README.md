@@ -234,10 +234,11 @@ its commit message.
   against a soft reset or resync at its hand-over, and a running core that
   sees the ring alone enter reset), with the reasons in
   doc/verification.rst, Reset tests.
-- Not tested: the `dwell` latency after a `CONTROL` write, two groups placed
-  at overlapping lags, and a register read in the cycle of an update. The
-  I5 test checks the offered taps against the placed groups, not the peak
-  against L-1 to L+2.
+- Not tested: a register read in the cycle of an LMS update, whose cycle is
+  not seen at the ports, and the sum that a dwell holds when `dwell` shrinks
+  below the sweeps it has already made, which the specification leaves open.
+  The I5 test checks the offered taps against the placed groups, not the
+  peak against L-1 to L+2.
 - The testbench's model of the `GROUP` registers decides whether a write
   with `placed` 1 is ignored at the time the bench sends it. A removal
   taken while such a write is still on the ring would be modelled wrongly;
