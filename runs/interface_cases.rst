@@ -183,3 +183,47 @@ clear, so that outcome is used and not checked. The peak rule against a
 placed group is checked as taps that do not overlap. The dwell latency of a
 ``CONTROL`` write is not checked. No sign-off run was made, and nothing ran
 on a netlist.
+
+Dwell after a write, overlapping groups and reads at an acceptance
+------------------------------------------------------------------
+
+Three outcomes of the interface that no run had checked went into the run
+``cases`` as the tasks ``dwell_at_write``, ``overlapping_groups`` and
+``reads_at_accept`` (1e6d356). Run ``tb-cases`` (``signoff run ... --only
+design,bench`` on the testbench of 1e6d356 over the RTL of 19bad32) passed
+all twelve bench runs, and each new group passed alone
+(``+picker=dwell``, ``read`` and ``overlap``). The run ``cases`` grew from
+398 to 437 us of simulated time, and from 7.2 to 9.4 s in the sign-off
+command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - seen
+   * - ``dwell`` from 4 to 5, written 40 and 490 cycles after an update
+     - dwells of 32 and 32, and 16 and 32 sweeps
+   * - ``dwell`` from 4 to 2, written 40 and 300 cycles after an update
+     - dwells of 4 and 4, and 11 and 4 sweeps
+   * - four groups at lags 200 and 199 with shares of 32, 16, 32 and 16
+     - profile 17 at lag 200 (limit 160); 1,262 with ``COEF0[0]`` cleared
+       (320 to 1,920)
+   * - ``STATUS``, ``GROUP[0]`` and ``COEF0[0]`` read against an acceptance
+     - a read acts one core cycle before a write whose header arrives at
+       the same ring edge; in the acceptance cycle it returns the values
+       from before the update
+
+The first version of the read check assumed that a read acts in the same
+core cycle as such a write, which the documents do not state, and it failed
+with ``read of 010 in core cycle 171314, update of group 0 taken in cycle
+171313: reads 00000000, expected 0001012c`` (seed 1, ``+picker=read``). The
+check now finds the read's cycle from ``STATUS.offered`` first.
+
+Run ``broken-cases`` (``tests/resets/broken.sh``, all 36 inversions) caught
+each, with inversions 32 to 36 failing on their own messages, and printed
+``resets broken PASS`` after 428 s. Run ``fn-r4``, the function checks of CI
+in a clean clone of 1e6d356 at 4 threads, passed design, bench (20 of 20),
+coverage (99.2% of lines, 98.7% of branches) and mutants (29 of 30, 19 of
+20 control, survivors 6 and 94). Nothing ran on a netlist, since the RTL is
+unchanged. A register read in the cycle of an LMS update is not aimed,
+because that cycle is not seen at the ports.

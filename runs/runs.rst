@@ -341,6 +341,15 @@ macros rest on their typical-only model and are estimates.
      - 0
      - 0 judged, 0 router violations; SIGNOFF PASS, 28 checks
      - 69,042 cells, 10,389 um2 of cells; 96.47 mW
+   * - ``release-1.5``
+     - 19bad32, the RTL and flow of ``repair-1``
+     - ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder
+     - +9.3 (coupled +5.1)
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0 judged, 0 router violations; SIGNOFF PASS, 29 checks with the lock
+     - 69,042 cells, 10,389 um2 of cells; 96.47 mW; DEFs equal to ``repair-1``'s
 
 The records are :doc:`first_synthesis` (``synth-r16`` and ``synth-r8``),
 :doc:`first_placement` (``place-1`` and ``place-2``), :doc:`clock_trees`
@@ -358,10 +367,11 @@ The records are :doc:`first_synthesis` (``synth-r16`` and ``synth-r8``),
 ``eco-swap-2``, ``lvs-fix``, ``drc-fix``, ``coupling-check``, ``cand-1.5``
 and ``cand-1.5-record``), and :doc:`rtl_repairs` (``tb-r0`` to ``tb-r3``,
 ``tb-e815``, ``fn-r3``, ``repair-1``, ``repair-1-record`` and
-``broken-repair-1``). The final stage's drop estimate (``drop-probe`` and
+``broken-repair-1``), and :doc:`release_1_5` (``release-1.5``). The final stage's drop estimate (``drop-probe`` and
 ``final-drop``) is in :doc:`drop_estimate`. Timing from ``route-1`` on is on extracted
 parasitics with propagated clocks.
 
 The bench runs for the resets, which involve no flow run, are recorded in
 :doc:`reset_tests`. The cases where requests meet, run on the released RTL and on
-the functional ECO's RTL, are recorded in :doc:`interface_cases`.
+the functional ECO's RTL, are recorded in :doc:`interface_cases`, with the
+later runs ``tb-cases``, ``broken-cases`` and ``fn-r4``.

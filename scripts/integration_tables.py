@@ -491,7 +491,8 @@ def port_block(run, views, limits_path):
             rows.append(row)
 
     lines = [f"Port timing of run ``{run}`` as its Liberty views give it, in ps. A margin below "
-             "zero misses the specification's budget.", ""]
+             "zero misses the specification's budget at the less favourable end of the view's "
+             "clock tree.", ""]
     lines += list_table(["ports", "clock", "arc and budget outside the block", "SS arc", "SS margin",
                          "FF arc", "FF margin"], rows, widths=[18, 14, 28, 8, 8, 8, 8])
 

@@ -9,18 +9,23 @@ taps. It is one flat block in ASAP7 at 1062.5 MHz, with eight
 `fakeregfile_64x64` accumulator macros, taken from RTL to sign-off with the
 project's own Yosys and OpenROAD flow driven by make.
 
-![routed layout of run repair-1: registers coloured by unit, logic grey, macros black](runs/route.png)
+![routed layout of run repair-1, whose DEF release 1.5 reproduced: registers coloured by unit, logic grey, macros black](runs/route.png)
 
 ## Status
 
-Release 1.4 is signed off (run `release-1.4`, tag `v1.4`, commit 6a7e29b).
-The design on main, laid out in run `repair-1`, passed the sign-off
-command (SIGNOFF PASS, 28 checks). Two own checks fail, the `core_clk`
-skew over every sink and the starting utilization (Open items), and no
-release has been made of it. `repair-1` ran `make signoff` from an empty
-build folder, with the stage inputs of f9eb9f0 and the testbench and
-checks of 72c703a (runs/rtl_repairs.rst). The design is a new
-implementation of the released function from one RTL and one flow:
+Release 1.5 (run `release-1.5`, tag `v1.5` on commit 19bad32) passed the
+sign-off command with the release bars and the lock compared (SIGNOFF
+PASS, 29 checks). It ran as one uninterrupted `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder
+(runs/release_1_5.rst). Release 1.5 is not signed off, because two own
+checks fail: the `core_clk` skew over every sink and the starting
+utilization (Open items). Its DEFs and netlist equal those of the
+development run `repair-1` (runs/rtl_repairs.rst). Release 1.4 is signed
+off (run `release-1.4`, tag `v1.4`, commit 6a7e29b). Main adds testbench
+cases and documents to release 1.5, and no input of a flow stage.
+
+Release 1.5 is a new implementation of the released function from one RTL
+and one flow:
 
 - `rtl/` and `tb/` hold the RTL and testbench of release 1.4, with the
   functional ECO's patches folded in, the two repairs under RTL changes
@@ -45,17 +50,18 @@ implementation of the released function from one RTL and one flow:
   `scripts/check_floorplan.tcl` reads the routed database as well (`make
   check-floorplan-final`, part of `make signoff`).
 
-### Release 1.4 and the design on main
+### Releases 1.4 and 1.5
 
 Release 1.4's figures are those of run `release-1.4`, and the hold buffers
 and power groups those of `rebuild-1.4`, its rebuild from tag `v1.4`
-measured by the current scripts. The figures of the design on main are
-those of run `repair-1` (`make hold-buffers` and `make power-groups` on its
-database and sign-off run). Power is at TT on the testbench's sustained
+measured by the current scripts. Release 1.5's figures are those of run
+`release-1.5`, and the hold buffers and power groups those of `repair-1`
+(`make hold-buffers` and `make power-groups` on its database and sign-off
+run), whose DEFs `release-1.5` equals. Power is at TT on the testbench's sustained
 workload; every figure that involves the macros rests on their
 typical-only Liberty and is an estimate.
 
-| figure | target | release 1.4 | `repair-1` |
+| figure | target | release 1.4 | release 1.5 |
 |---|---|---|---|
 | hold buffers on scan inputs | | 419 | 411 |
 | hold buffers on macro inputs | at most 192 (10% of 1.4) | 1,921 | 4 |
@@ -74,7 +80,7 @@ typical-only Liberty and is an estimate.
 
 ### Targets of the specification
 
-| target | specification | release 1.4 (`release-1.4`) | design on main (`repair-1`) |
+| target | specification | release 1.4 (`release-1.4`) | release 1.5 (`release-1.5`) |
 |---|---|---|---|
 | setup, both modes, SS 0.63 V 100 C, 5% OCV | met | +7.2 ps in `func` at SS (TT +165.8, FF +229.4); `shift` +6.6 ns | +9.3 ps in `func` at SS (TT +139.7, FF +208.1); `shift` +6.56 ns |
 | hold, both modes, SS, TT and FF | met | +4.9 ps at FF, +8.1 at TT, +14.4 at SS | +5.0 ps at FF, +10.4 at TT, +17.9 at SS |
@@ -103,20 +109,22 @@ typical-only Liberty and is an estimate.
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
 
 Own checks are the project's scripts; every other figure is from the
-sign-off command. In `repair-1` the sign-off command passed 28 checks,
-and its record run `repair-1-record` (`signoff run ... --record` on the
-same database) passed 27 and wrote `runs/signoff.csv`; `make coupling`, scan shift, four-state, reset and
-floorplan checks passed, and the layout and clock checks failed only the
-starting utilization and the `core_clk` skew over every sink. Release
-1.4's figures were judged with its functional ECO's configuration.
+sign-off command. In `release-1.5` the sign-off command passed 29 checks
+with `--release`, its record check against `runs/signoff.csv` of
+`repair-1-record` included. `make coupling` and the scan shift,
+four-state, reset and floorplan checks passed, and the layout and clock
+checks failed only the starting utilization and the `core_clk` skew over
+every sink. Release 1.4's figures were judged with its functional ECO's
+configuration.
 
-### Rebuilding releases 1.4 and 1.3
+### Rebuilding releases 1.5, 1.4 and 1.3
 
 Each release is rebuilt from its tag in a clean checkout with an empty
 `build/` folder. Where a clone holds no tags, the commits are those given.
 
 | release | tag | commit | command | database signed off |
 |---|---|---|---|---|
+| 1.5 | `v1.5` | 19bad32 | `make signoff SIGNOFF_FLAGS=--release` | `6_1_eco` |
 | 1.4 | `v1.4` | 6a7e29b | `make signoff SIGNOFF_FLAGS=--release` | `6_2_functional`, the functional ECO on `6_1_eco` |
 | 1.3 | `v1.3` | 252de5a | `make signoff SIGNOFF_FLAGS=--release` | `6_1_eco` |
 
@@ -194,12 +202,8 @@ its commit message.
 
 ## Open items
 
-- No release has been made of the design on main. A release is one
-  uninterrupted `make signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout of the commit that holds its record, with an empty build
-  folder. `runs/signoff.csv` holds the record of `repair-1`.
 - The `core_clk` skew over every sink at its own arrival is 142.5 ps
-  against at most 80 ps in `repair-1`: the flops spread over 65.9 ps, and
+  against at most 80 ps in `release-1.5`: the flops spread over 65.9 ps, and
   the macro clock pins arrive 91.8 to 101.1 ps ahead of the mean flop by
   the macro clock schedule (doc/specification.rst, Clock trees). The
   schedule is kept because it covers the macros' hold time with clock
@@ -218,7 +222,7 @@ its commit message.
   the die cannot grow under the limit of 22,644 um2. While the clean
   database fails that item, `tests/layout/broken.sh` cannot show the
   narrowed-core damage failing it (runs `broken-rec-2` and
-  `broken-repair-1`).
+  `broken-repair-1`). `release-1.5` read the same 50.03%.
 - Three flops of the peak picker (`u_picker.quarter_slot[1][2]`, `[2][3]`
   and `[3][2]`) hold a constant after their first load, because the upper
   bits of a quarter's slot number are the quarter's own. Folding them is
@@ -230,15 +234,20 @@ its commit message.
 - The register activity of `activity-1` comes from a two-state simulation
   of one seed of the workload.
 - Two mutants survive (6 and 94), with the argument for each in
-  doc/verification.rst. No test has been added for them. Two reset cases are reached only in part (a ring request
-  against a soft reset or resync at its hand-over, and a running core that
-  sees the ring alone enter reset), with the reasons in
-  doc/verification.rst, Reset tests.
+  doc/verification.rst. No test has been added for them.
+- Two reset cases are reached only in part (a ring request against a soft
+  reset or resync at its hand-over, and a running core that sees the ring
+  alone enter reset), with the reasons in doc/verification.rst, Reset
+  tests.
 - Not tested: a register read in the cycle of an LMS update, whose cycle is
   not seen at the ports, and the sum that a dwell holds when `dwell` shrinks
   below the sweeps it has already made, which the specification leaves open.
   The I5 test checks the offered taps against the placed groups, not the
   peak against L-1 to L+2.
+- The interface bounds the core cycle in which a register read acts but
+  does not tie it to the cycle of a write with the same timing. In run
+  `tb-cases` a read acted one core cycle before such a write
+  (runs/interface_cases.rst).
 - The testbench's model of the `GROUP` registers decides whether a write
   with `placed` 1 is ignored at the time the bench sends it. A removal
   taken while such a write is still on the ring would be modelled wrongly;
