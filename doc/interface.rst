@@ -417,7 +417,8 @@ accumulator sets, so that a whole profile can be read from one dwell.
 updates from the next core cycle. A new ``enable``, ``hold`` or ``dwell``
 applies from the next sweep that starts 2 or more core cycles after the write
 is acted on, and a sweep that starts 1 core cycle after it may still use the
-old value.
+old value. For whether a sweep adds to the sums, a new ``dwell`` applies one
+core cycle later.
 
 ``STATUS`` fields: [3:0] lanes running as seen by the core, [4] ``started``
 (the core has assembled an aligned start word since the last ``rst_n`` or
@@ -472,13 +473,14 @@ the last reset, resync or start word, and a word has arrived since the last
 snapshot. Accumulators saturate at 32 bits. The first sweep of a dwell
 replaces the accumulators instead of adding to them.
 
-A dwell that grows beyond 2^``dwell`` sweeps (see below) accumulates only its
-first 2^``dwell`` sweeps. Every later sweep of the dwell reads and writes the
-accumulators back unchanged, so a dwell held open for seconds by ``hold`` or
-by ``tap_ready`` neither saturates nor moves its peak. With ``dwell`` at most
-15 and ``RESIDUALS`` at most 16, a sum of 2^15 sweeps stays below 2^28 in
-magnitude (each sweep adds at most 16 x 128 x 3 = 6,144), so the 32-bit
-saturation is never reached within a dwell.
+A sweep adds to the accumulators only if fewer than 2^``dwell`` sweeps of its
+dwell started before it. Every other sweep reads and writes them back
+unchanged, so a dwell held open for seconds by ``hold`` or by ``tap_ready``
+neither saturates nor moves its peak, and a dwell that has made more sweeps
+than a new, smaller 2^``dwell`` keeps the sums of all of them. With
+``dwell`` at most 15 and ``RESIDUALS`` at most 16, a sum of 2^15 sweeps stays
+below 2^28 in magnitude (each sweep adds at most 16 x 128 x 3 = 6,144), so
+the 32-bit saturation is never reached within a dwell.
 
 A dwell is 2^``dwell`` sweeps long. A dwell that is open when ``dwell``
 changes ends with between the old and the new 2^``dwell`` sweeps. A sweep

@@ -84,7 +84,9 @@ pick is offered on the tap-update port. The swap leaves the finished dwell in
 the profile set for read-out over the ring. A dwell that ``hold``, an
 unaccepted offer or a queued removal keeps open goes on sweeping, but every
 sweep after the first 2^n writes the accumulators back unchanged, so the
-profile and the pick are always those of 2^n sweeps.
+profile and the pick are those of 2^n sweeps while n does not change. A
+dwell that has made more sweeps than a new, smaller 2^n keeps the sums of all
+of them (interface, Profiling).
 
 The equalizer must also drop the taps of groups that the profiler has
 forgotten. A reset queues a removal for each of the four groups, and a

@@ -362,9 +362,10 @@ outside L_g-1 to L_g+2) is checked as taps that do not overlap, because the
 bench reads no profile in these cases. A register read in the cycle of an
 LMS update is not aimed, because the cycle of an LMS update is not seen at
 the ports. The adaptation cases only require every coefficient read to be a
-state of the LMS trajectory, in order. The documents do not say how many
-sweeps a dwell adds when ``dwell`` shrinks below the sweeps that it has
-already made, so ``dwell_at_write`` checks the lengths and not the profile.
+state of the LMS trajectory, in order. ``dwell_at_write`` checks the dwell
+lengths and not the profile, so the sums of a dwell whose ``dwell`` shrinks
+below the sweeps that it has already made (interface, Profiling) are not
+checked.
 
 Dwell after held removals
 -------------------------

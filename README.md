@@ -174,7 +174,7 @@ content of its inputs changes, not their dates.
 | `constraints/` | `func.sdc` and `shift.sdc`, in ps and fF |
 | `flow/`, `Makefile` | one Tcl script per stage |
 | `scripts/` | floorplan, layout and clock checks, hold-buffer and power measures, the layout picture |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `signoff/` | sign-off configuration, the specification's locked limits and the pending list of own-check misses |
 | `doc/` | specification, interface, units, integration notes, design review |
 | `runs/` | run table and records |
 
@@ -208,9 +208,7 @@ its commit message.
   the macro clock schedule (doc/specification.rst, Clock trees). The
   schedule is kept because it covers the macros' hold time with clock
   arrival (4 hold buffers on macro inputs, against 1,921 in release 1.4).
-  The sign-off command's pending list takes only the rows of the
-  specification's locked list, which has none for this own check, so the
-  miss is given here, in the target table and in the specification.
+  The miss is listed in `signoff/pending`.
 - The own layout check reads a starting utilization of 50.03% against at
   most 50% (release 1.4: 49.96%). The floorplan stage adds the same
   42.7 um2 to the synthesized netlist as in release 1.4 (38.1 um2 of macro
@@ -222,7 +220,8 @@ its commit message.
   the die cannot grow under the limit of 22,644 um2. While the clean
   database fails that item, `tests/layout/broken.sh` cannot show the
   narrowed-core damage failing it (runs `broken-rec-2` and
-  `broken-repair-1`). `release-1.5` read the same 50.03%.
+  `broken-repair-1`). `release-1.5` read the same 50.03%. The miss is
+  listed in `signoff/pending`.
 - Three flops of the peak picker (`u_picker.quarter_slot[1][2]`, `[2][3]`
   and `[3][2]`) hold a constant after their first load, because the upper
   bits of a quarter's slot number are the quarter's own. Folding them is
@@ -240,8 +239,8 @@ its commit message.
   alone enter reset), with the reasons in doc/verification.rst, Reset
   tests.
 - Not tested: a register read in the cycle of an LMS update, whose cycle is
-  not seen at the ports, and the sum that a dwell holds when `dwell` shrinks
-  below the sweeps it has already made, which the specification leaves open.
+  not seen at the ports, and the sums that a dwell keeps when `dwell` shrinks
+  below the sweeps it has already made (doc/interface.rst, Profiling).
   The I5 test checks the offered taps against the placed groups, not the
   peak against L-1 to L+2.
 - The interface bounds the core cycle in which a register read acts but
