@@ -305,6 +305,13 @@ where it gives none, from the outcome listed here. Tasks are in
        changes once, which gives the read's own cycle. ``GROUP[0]`` and
        ``COEF0[0]`` read in the acceptance cycle return 0 and the written
        0x155, and read in the cycle after it the placement and 0
+   * - profile read whose request reaches the core in the last sweep of a
+       dwell, at lags 480 and 496 (each with an echo of its own) and 512, in
+       the sweep cycles 29, 30 and 31 whose writes can be in flight at the
+       swap, with the next update left waiting at the port
+     - cases, ``reads_at_swap``
+     - the read is served after the swap, with the swapped set's tag, and
+       returns the same value as a later read of that generation
 
 The testbench's own view of the groups follows the same rule. A ``GROUP``
 write with ``placed`` 1 leaves a group free while a removal of that group is
@@ -330,8 +337,8 @@ chosen acceptance.
 
 ``+picker=NAME`` runs one group of picker cases after the calibration
 (``coefficient``, ``hold``, ``clear``, ``place``, ``wait``, ``removal``,
-``soft``, ``dwell``, ``read`` or ``overlap``), so that each group can be shown
-failing on its own.
+``soft``, ``dwell``, ``read``, ``overlap`` or ``swap``), so that each group
+can be shown failing on its own.
 
 The start of a sweep is not seen at the ports, so ``dwell_at_write`` judges
 the dwell lengths against every start that the documents allow. The update
@@ -354,6 +361,24 @@ cycle. In the ``cases`` run of ``tb-cases`` a read acts one core cycle
 before a write whose header arrives at the same ring edge. Every register read is served
 with the same latency, so ``GROUP[0]`` and ``COEF0[0]`` are read in that
 cycle and the one after.
+
+The swap is not seen at the ports either, so ``reads_at_swap`` finds the
+dwell's last sweep from the tags. After a soft reset the waiting update is
+taken at once, so the open dwell ends after exactly 16 sweeps at a fixed
+cycle after the first pick, and the next update, left waiting, keeps the
+following dwell open, so that a second read of the lag returns the swapped
+set. Read requests are aimed 8 cycles apart, from 496 cycles after the pick
+less the pick delay (433 with the measured 63), each at the first ring edge
+whose write of the same timing would act at or after the aim. They are served
+before the swap, with the old tag, until one is served after it. A request
+that acts no earlier than that one and no later than 32 cycles after the last
+request served before the swap reaches the core within the last sweep, and each
+of the three lags is read there once more. Every read served after the swap
+must equal the second read. The check reads values and tags only: at which
+boundary a read is served is not seen at the ports. Four faults of the
+in-flight guard in ``rtl/sweep_control.sv``, one for each of the three
+cycles and one for the two earlier cycles together, each fail it (run
+``swap-mutants``, runs/interface_cases.rst).
 
 Four outcomes are checked only in part or not at all. The write cycle is
 defined by the acceptance that wins against a ``GROUP`` clear, so that

@@ -227,3 +227,63 @@ coverage (99.2% of lines, 98.7% of branches) and mutants (29 of 30, 19 of
 20 control, survivors 6 and 94). Nothing ran on a netlist, since the RTL is
 unchanged. A register read in the cycle of an LMS update is not aimed,
 because that cycle is not seen at the ports.
+
+Profile reads at the swap
+-------------------------
+
+A profile read of a lag whose last write of a dwell is still in flight at
+the swap waits for a later boundary (interface, Profile read-out). The run
+``cases`` reads such lags against the swap in the task ``reads_at_swap``
+(``+picker=swap``, doc/verification.rst). Run ``swap-cases``
+(``+test=cases +picker=swap``, seed 1, on the RTL of 1ec77f1) passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests, cycles after the pick
+     - seen
+   * - 434 to 466, lags 480 and 496
+     - served before the swap with tag 1
+   * - 477 (lag 496), 478 (lags 480 and 496), 487 (lag 512)
+     - served after the swap with tag 2, each equal to the second read
+       (1,219, 1,722, 754 and -95)
+
+Requests from 477 to 498 cycles after the pick therefore reach the last
+sweep. In the twelve bench runs of run ``tb-swap`` (``signoff run ...
+--only design,bench`` on the testbench of this change), the ``cases`` run
+found 467 to 487 and passed, the twelve runs passed (bench 20 of 20), and
+``cases`` grew from 437 to 453 us of simulated time.
+
+Run ``swap-mutants`` applied four faults by hand to copies of
+``rtl/sweep_control.sv`` and ran ``+test=cases +picker=swap`` and the whole
+``+test=cases`` on each (``tests/resets/run.sh --rtl``, seed 1). Each run
+failed on the first read served after the swap at a lag that the fault
+leaves unguarded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault in ``in_flight``
+     - ``+picker=swap``
+     - whole ``cases`` run
+   * - line 68 emptied: no term for the tokens of the two cycles before
+     - lag 496 at 477 cycles reads 1,042, the later read 1,219
+     - lag 496 at 467 cycles reads 815, the later read 735
+   * - loop over ``i < 1`` only: no term for the token of cycle 29
+     - lag 480 at 478 cycles reads 1,663, the later read 1,722
+     - lag 480 at 467 cycles reads 1,763, the later read 1,803
+   * - loop from ``i = 1`` only: no term for the token of cycle 30
+     - lag 496 at 477 cycles reads 1,042, the later read 1,219
+     - lag 496 at 467 cycles reads 815, the later read 735
+   * - line 66 set to 0: no term for the current token (cycle 31)
+     - lag 512 at 487 cycles reads -181, the later read -95
+     - lag 512 at 467 cycles reads -268, the later read -345
+
+Run ``broken-swap`` (``tests/resets/broken.sh``, all 37 inversions) caught
+each; inversion 37 failed on ``profile read of lag 496 477 cycles after a
+pick reads 1219 with tag 2, and a later read of that generation 1219``, and
+the script printed ``resets broken PASS`` after 497 s. The lag 512 has no
+echo of its own, so whether its read shows a fault depends on the last
+sweep's sum there being non-zero, as it was in these runs (-95 against
+-181, and -345 in ``tb-swap``). Nothing ran on a netlist, since the RTL is
+unchanged.

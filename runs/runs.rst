@@ -374,4 +374,5 @@ parasitics with propagated clocks.
 The bench runs for the resets, which involve no flow run, are recorded in
 :doc:`reset_tests`. The cases where requests meet, run on the released RTL and on
 the functional ECO's RTL, are recorded in :doc:`interface_cases`, with the
-later runs ``tb-cases``, ``broken-cases`` and ``fn-r4``.
+later runs ``tb-cases``, ``broken-cases``, ``fn-r4``, ``swap-cases``,
+``swap-mutants``, ``tb-swap``, ``broken-swap`` and ``fn-r5``.

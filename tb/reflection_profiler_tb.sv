@@ -2275,6 +2275,25 @@ module reflection_profiler_tb;
     write_control(PICKER_DWELL, 0);
   endtask
 
+  // A read request whose header ring_in carries at the given ring edge,
+  // then collects until the read is served
+  task automatic read_at_edge(logic [11:0] address, longint header, int polls, string what, output packet_t reply);
+    packet_t request;
+    packet_t collect;
+    int      index;
+    request = make_packet(READ, address, 32'h0);
+    collect = make_packet(COLLECT, address, 32'h0);
+    send_at_edge(request, header, index);
+    expect_accepted(index, $sformatf("read request of %03h %s", address, what));
+    reply = '0;
+    for (int poll = 0; poll < polls && reply.status != ACCEPTED; poll++) begin
+      transact(collect, reply);
+      check_reply(collect, reply);
+    end
+    if (reply.status != ACCEPTED)
+      fail($sformatf("read of %03h %s never served", address, what));
+  endtask
+
   // A register read whose header is sampled at the ring edge that a write
   // of the same timing would act in cycle w, with group 0's waiting update
   // taken in cycle w + offset. COEF0[0] is set before, so that the placement
@@ -2283,31 +2302,18 @@ module reflection_profiler_tb;
     longint  first;
     longint  header;
     longint  read_at;
-    int      index;
     int      count;
-    packet_t request;
-    packet_t collect;
     packet_t reply;
     picker_setup(first);
     aim_on = 1'b0;
     write_register(coefficient_address(0, 0), 32'h0000_0155);
-    request = make_packet(READ, address, 32'h0);
-    collect = make_packet(COLLECT, address, 32'h0);
     count = accepts.size();
     header = ring_edges + 4;
     read_at = write_cycle(header);
     ready_cycle = read_at + offset;
     ready_then = READY_NEVER;
     ready_mode = READY_AT;
-    send_at_edge(request, header, index);
-    expect_accepted(index, $sformatf("read request of %03h against an acceptance", address));
-    reply = '0;
-    for (int poll = 0; poll < 20 && reply.status != ACCEPTED; poll++) begin
-      transact(collect, reply);
-      check_reply(collect, reply);
-    end
-    if (reply.status != ACCEPTED)
-      fail($sformatf("read of %03h against an acceptance never served", address));
+    read_at_edge(address, header, 20, "against an acceptance", reply);
     value = reply.data;
     wait_core(20);
     if (accepts.size() != count + 1 || accept_cycles[count] != ready_cycle)
@@ -2411,6 +2417,89 @@ module reflection_profiler_tb;
     set_echoes(2, picker_lags, picker_amplitudes);
   endtask
 
+  // Profile reads against the swap that ends a dwell. Only the writes of the
+  // last three sweep cycles can be in flight at a boundary: lags 472 to 487,
+  // 488 to 503 and 504 to 519 (interface, Profile read-out; specification,
+  // Accumulator read-modify-write). SWAP_LAGS holds one lag of each, the
+  // first two with echoes of their own, which add about 80 a sweep there.
+  localparam int SWAP_LAGS [3] = '{480, 496, 512};
+
+  // One profile read after a soft reset. The waiting update is taken at once,
+  // so the open dwell ends after exactly 2^PICKER_DWELL sweeps at a fixed
+  // cycle after the first pick, and the next update, left waiting, keeps the
+  // dwell after it open. The read request's header is the first ring edge
+  // whose write of the same timing acts target or more cycles after the first
+  // pick's rise. A second read of the lag after the next update gives the
+  // swapped set's sums, and a first read with the same tag must return them.
+  task automatic read_across_swap(int lag, int target, output int at, output bit after);
+    longint      first, header;
+    int          count;
+    logic [31:0] value, again;
+    logic [7:0]  tag, tag_again;
+    packet_t     reply;
+    picker_setup(first);
+    aim_on = 1'b0;
+    count = offers.size();
+    ready_mode = READY_ONCE;
+    header = ring_edges + 4;
+    while (write_cycle(header) - first < target)
+      header++;
+    at = int'(write_cycle(header) - first);
+    read_at_edge(profile_address(lag), header, 40, $sformatf("at lag %0d %0d cycles after a pick", lag, at), reply);
+    value = reply.data;
+    tag = reply.tag;
+    wait_offers(count + 1, 32 * ((1 << PICKER_DWELL) + 8), "the update after the swap");
+    read_profile(lag, again, tag_again);
+    ready_mode = READY_NEVER;
+    after = tag == tag_again;
+    if (!after && tag != tag_again - 8'd1)
+      fail($sformatf("profile read of lag %0d %0d cycles after a pick has tag %0d, the set after the next swap %0d",
+                     lag, at, tag, tag_again));
+    if (after && ((value !== again) ^ broken(37)))
+      fail($sformatf("profile read of lag %0d %0d cycles after a pick reads %0d with tag %0d, and a later read of that generation %0d",
+                     lag, at, $signed(value), tag, $signed(again)));
+    note($sformatf("profile read of lag %0d %0d cycles after a pick: %0d with tag %0d, %0d with tag %0d later", lag, at,
+                   $signed(value), tag, $signed(again), tag_again));
+  endtask
+
+  // The first read served after the swap is found by requests 8 cycles
+  // apart, from before the earliest start of the last sweep that the pick
+  // delay allows. A request that acts no earlier than the first one served
+  // after the swap and no later than 32 cycles after the last one served
+  // before it reaches the core in the dwell's last sweep, so the read waits
+  // for the swap; each lag of SWAP_LAGS is read there once more.
+  task automatic reads_at_swap();
+    int lags [4] = '{ECHO_A, ECHO_B, SWAP_LAGS[0], SWAP_LAGS[1]};
+    int amplitudes [4] = '{5, 4, 2, 2};
+    int picker_lags [4] = '{ECHO_A, ECHO_B, 0, 0};
+    int picker_amplitudes [4] = '{5, 4, 0, 0};
+    int start, at, earlier, served;
+    bit after;
+    set_echoes(4, lags, amplitudes);
+    start = 512 - int'(pick_delay) - 16;
+    earlier = -1;
+    served = -1;
+    for (int k = 0; k < 10 && served < 0; k++) begin
+      read_across_swap(SWAP_LAGS[k % 2], start + 8 * k, at, after);
+      if (after)
+        served = at;
+      else
+        earlier = at;
+    end
+    if (earlier < 0 || served < 0)
+      fail($sformatf("profile reads from %0d cycles after a pick found no swap between reads served before and after it (%0d, %0d)",
+                     start, earlier, served));
+    foreach (SWAP_LAGS[i]) begin
+      read_across_swap(SWAP_LAGS[i], served, at, after);
+      if (!after || at > earlier + 32)
+        fail($sformatf("profile read of lag %0d %0d cycles after a pick is not in the last sweep (%0d to %0d)",
+                       SWAP_LAGS[i], at, served, earlier + 32));
+    end
+    note($sformatf("profile reads at the swap: requests from %0d to %0d cycles after a pick reach the last sweep", served,
+                   earlier + 32));
+    set_echoes(2, picker_lags, picker_amplitudes);
+  endtask
+
   task automatic test_picker_cases();
     int lags [4] = '{ECHO_A, ECHO_B, 0, 0};
     int amplitudes [4] = '{5, 4, 0, 0};
@@ -2473,6 +2562,8 @@ module reflection_profiler_tb;
       reads_at_accept();
     if (picker_only inside {"", "overlap"})
       overlapping_groups();
+    if (picker_only inside {"", "swap"})
+      reads_at_swap();
     aim_on = 1'b0;
     ready_mode = READY_NEVER;
   endtask

@@ -54,6 +54,7 @@ checks=(
   "34 cases,picker=overlap overlapping groups without group 0's share"
   "35 cases,picker=read STATUS read against an acceptance"
   "36 cases,picker=read read of 01[01] in the (acceptance cycle|cycle after the acceptance)"
+  "37 cases,picker=swap profile read of lag [0-9]* [0-9]* cycles after a pick reads"
 )
 
 tests/resets/run.sh --work "$work" --design "$design" --build-only || exit 1
