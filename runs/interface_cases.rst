@@ -287,3 +287,9 @@ echo of its own, so whether its read shows a fault depends on the last
 sweep's sum there being non-zero, as it was in these runs (-95 against
 -181, and -345 in ``tb-swap``). Nothing ran on a netlist, since the RTL is
 unchanged.
+
+Run ``fn-r5``, the function checks of CI (``.ci/run``, empty HOME) in a
+clean clone of 34c952f, passed design (14 of 14), bench (20 of 20, 31.0 s of
+simulation over the twelve runs), coverage (99.2% of lines, 98.7% of
+branches) and mutants (29 of 30, 19 of 20 control, survivors 6 and 94), and
+the rest of CI passed with it.
